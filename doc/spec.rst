@@ -1,0 +1,497 @@
+.. ============================================================================
+.. spec.rst : NLE specification, function, timing and floorplan
+.. ============================================================================
+
+====================================================
+NLE decoder-aided Volterra nonlinear equalizer
+====================================================
+
+1 Design
+========
+
+NLE removes the intrachannel nonlinear distortion from the equalized,
+phase-recovered samples of an 800G coherent receiver. One block handles four
+consecutive positions of the 128-wide symbol stream, both polarizations, in
+every cycle of a 1.025 GHz clock, and 32 blocks tile the stream. For each
+position a slice rebuilds the distortion from a window of first-pass soft
+symbols (three either side), scales each coefficient group by a complex
+kernel coefficient and subtracts the result from the sample, which is delayed
+to meet its soft symbol. The corrected samples go to the second-pass decoder.
+The top level keeps the shared coefficients and adapts them with an LMS
+engine that works on decimated snapshots of windows and errors.
+
+The design has two levels. ``nle_slice`` handles one position and is hardened
+once and placed four times (``u_slice0`` to ``u_slice3``, position 0 lowest).
+``nle`` is the top level with its own logic flat: input registers, window
+assembly and overlap exchange with the neighbor blocks, the sample and output
+pipelines, the coefficient store and write bus, snapshot capture, the LMS
+engine and the configuration handler.
+
+The ports, packets and registers are specified in ``interface.rst``. This
+document gives the function, the timing and the physical plan.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The two clocks are listed in the table below.
+
+=========== ========== ======================================================
+Clock       Period     Use
+=========== ========== ======================================================
+``clk``     975.6 ps   core clock, 131.2 GBd over 128 positions; the only
+                       clock of ``nle_slice``
+``cfg_clk`` 4.0 ns     configuration handler; asynchronous to ``clk``
+=========== ========== ======================================================
+
+2.2 Resets
+----------
+
+``rst_n`` resets the core (``clk`` domain) and ``cfg_rst_n`` the
+configuration handler (``cfg_clk`` domain). Each is asserted asynchronously
+and released through a reset synchronizer of two flip-flops, followed by two
+retiming flip-flops without reset. The output of the second retiming
+flip-flop is distributed as a synchronous reset. The synchronizer's output
+is never used directly, because its asynchronous edge could reach registers
+in different cycles. In the configuration domain ``cfg_req_ready`` is cleared
+from the first retiming flip-flop, one cycle before the handler is reset, so
+a request word is never accepted by a handler that then discards it in the
+same cycle. Only the synchronizers have asynchronous resets, because
+no ASAP7 scan flip-flop has one. ``nle_slice`` receives the core reset as
+``rst`` (active high, synchronous) from a top register.
+
+Datapath registers have no reset. Valid bits, state machines, counters, the
+register file, the coefficient store and the slices' coefficient shadow
+registers are reset. The shadow registers' clock gates are open during the
+reset, so a reset always leaves the store and every slice with the same
+coefficients (zero).
+
+Both clocks must run while a reset is asserted. The minimum assertion time is
+20 ns for either reset (five ``cfg_clk`` periods and more than 20 ``clk``
+periods), which covers the synchronizers of both domains and the handshake of
+the clock crossing.
+
+The effect of each reset alone is given in the table below.
+
+============== ================================================================
+Reset          Effect
+============== ================================================================
+``rst_n``      Clears every valid bit of the core pipelines, the sample valid
+               delay line, the register file (to the reset values of
+               ``interface.rst``), the coefficient store and shadow registers
+               (to zero), snapshot capture and the LMS engine. Stream inputs
+               are ignored while the core is in reset. The sample delay
+               memory is not cleared. The configuration handler keeps running
+               and holds ``cfg_req_ready`` low while it sees the core in
+               reset, which it does within 16 ns after ``rst_n`` falls. An
+               access that has not received its response by then is issued
+               again after the core reset ends, so a write takes effect
+               after the reset values are loaded and a read returns the
+               value after the reset. An access whose response was sent
+               earlier had completed, and the reset clears its effect.
+``cfg_rst_n``  Clears the configuration handler. A partly received packet and
+               an unsent response are dropped. A register access that had
+               already crossed to the core may or may not take effect. The
+               core, its registers and its streams are not affected.
+============== ================================================================
+
+After ``rst_n`` rises, the retimed core reset falls at the fourth or fifth
+``clk`` edge, depending on where ``rst_n`` rises relative to the clock. A
+stream transfer at the sixth edge after the rise, or later, is taken.
+Transfers at the first four edges are ignored, and one at the fifth edge may
+be ignored. The configuration handler behaves alike on ``cfg_clk``, and
+raises ``cfg_req_ready`` once it is idle and sees the core out of reset.
+
+2.3 Modes
+---------
+
+=========== ============ ===================================================
+Mode        ``scan_en``  Clocks
+=========== ============ ===================================================
+``func``    0            ``clk`` 975.6 ps, ``cfg_clk`` 4.0 ns
+``shift``   1            both clocks 10 ns from the tester
+=========== ============ ===================================================
+
+Scan chains run per clock domain and never mix slice and top flip-flops.
+Each slice has four chains, brought out to the top's scan ports. The top has
+five ``clk`` chains and one ``cfg_clk`` chain (22 chains in all, numbered as
+in ``interface.rst``). No chain ends on the first stage of a synchronizer.
+The clock gates take their test enable from ``scan_en``.
+
+3 Data formats
+==============
+
+All numbers are two's complement. A sample has 8-bit I and Q for each
+polarization, and a soft symbol 4-bit I and Q. In both, the order within a
+word is XI, XQ, YI, YQ from the least significant bits up. Position *k* of a
+block occupies bits [32k+31:32k] of a sample bus and [16k+15:16k] of a
+soft-symbol bus.
+
+Below, :math:`X_j` and :math:`Y_j` are the complex soft symbols of the X and
+Y polarizations at position *p* + *j* of the stream, where *p* is the
+position being corrected, and :math:`x` and :math:`y` are its samples.
+``conj`` is the complex conjugate. Products of complex numbers are formed in
+full precision. ``floor(v / 2^s)`` is an arithmetic shift right by *s*.
+``sat_n`` clamps to the range of an *n*-bit signed number, I and Q apart.
+
+4 Function
+==========
+
+4.1 Kernel terms
+----------------
+
+The distortion model is the first-order perturbation form with a window of
+three symbols either side. Term *t* has the index pair (*m*, *n*), with
+*m*, *n* and *m* + *n* in -3 to 3, and belongs to one of four coefficient
+groups. Its pair product and its triple products are
+
+.. math::
+
+   S_t = X_m \, \mathrm{conj}(X_{m+n}) + Y_m \, \mathrm{conj}(Y_{m+n})
+
+   T_{t,X} = S_t \, X_n \qquad T_{t,Y} = S_t \, Y_n
+
+The pair product is shared by both polarizations, so each triple product
+contains a product within its polarization and one across polarizations.
+
+The design uses the first ``NLE_TERMS`` terms of the table below
+(``nle_pkg``, 10 to 22). The order puts the strongest kernel terms first:
+those with *m* * *n* = 0 and small offsets.
+
+==== ====== ====== ======= ==== ====== ====== =======
+t    m      n      group   t    m      n      group
+==== ====== ====== ======= ==== ====== ====== =======
+0    0      0      0       11   0      2      1
+1    1      0      0       12   0      -2     1
+2    -1     0      0       13   1      -2     3
+3    0      1      1       14   -2     1      3
+4    0      -1     1       15   -1     2      3
+5    1      -1     2       16   2      -1     3
+6    -1     1      2       17   1      2      3
+7    1      1      2       18   2      1      3
+8    -1     -1     2       19   -1     -2     3
+9    2      0      0       20   -2     -1     3
+10   -2     0      0       21   3      0      0
+==== ====== ====== ======= ==== ====== ====== =======
+
+With 16 terms the groups hold 5, 4, 4 and 3 terms.
+
+4.2 Arithmetic of one position
+------------------------------
+
+The widths below hold every result exactly, so no stage before the
+coefficient multiply rounds or saturates.
+
+=========================== ============== ====================================
+Quantity                    Width (I, Q)   Definition
+=========================== ============== ====================================
+pair product S_t            10 bits        as in 4.1
+triple product T_t,P        14 bits        as in 4.1, P = X or Y
+group sum R_g,P             16 bits        sum of T_t,P over the terms of group g
+scaled group sum R'_g,P     12 bits        floor(R_g,P / 2^5)
+coefficient C_g,P           16 bits        from the store (section 6)
+correction D_P              19 bits        floor(sum over g of C_g,P * R'_g,P / 2^12)
+corrected sample z_P        8 bits         sat_8(x_P - D_P), or x_P when correction is off
+error e_P                   7 bits         sat_7(z_P - k * d_P)
+=========================== ============== ====================================
+
+The complex product C * R' has the real part C_I R'_I - C_Q R'_Q and the
+imaginary part C_I R'_Q + C_Q R'_I. In the error, *d* is the soft symbol of
+position *p* itself (:math:`X_0` or :math:`Y_0`) and *k* is the unsigned
+reference scale ``ERRSCALE`` (0 to 15), so the error compares the corrected
+sample with the decoder's estimate scaled to sample units. The
+``CTRL.CORR_EN`` bit selects whether the correction is applied. The error is
+formed in both cases.
+
+A soft symbol of a neighbor block whose overlap valid is low enters the
+window as zero (section 5.3), so it adds nothing to any product.
+
+5 Pipeline and timing
+=====================
+
+5.1 Latency
+-----------
+
+The latency from ``sym_in`` to ``eq_out`` is fixed at 13 cycles against a
+limit of 14: the soft symbols transferred at ``clk`` edge *n* give the
+corrected samples transferred at edge *n* + 13. The register stages are
+counted in the table below. The spare stage is spent only where a timing
+report shows the need.
+
+======= ============================================================ ==========
+Stage   Register                                                     Place
+======= ============================================================ ==========
+1       soft-symbol input register, which also drives ``ovl_*_out``  top, pins
+2       own window, first alignment stage; neighbor input registers  top, spine
+3       own window, second alignment stage; neighbor alignment       top, spine
+4       slice window input register, four copies                     slice
+5       pair products                                                slice
+6       triple products                                              slice
+7       scaled group sums                                            slice
+8       coefficient multiply, partial products                       slice
+9       coefficient multiply, complex sums                           slice
+10      group total (correction) and aligned sample                  slice
+11      subtract, saturate and form the error                        slice
+12      output retiming, beside each slice                           top, spine
+13      ``eq_out`` register                                          top, east
+======= ============================================================ ==========
+
+5.2 Sample alignment
+--------------------
+
+A sample reaches the block ``L`` cycles before its soft symbol, where ``L``
+is the decoder latency held in the ``DELAY`` register (0 to 240). The soft
+symbols transferred at edge *n* are combined with the samples transferred at
+edge *n* - ``L``. The sample path from the west edge to the slice has three
+stages. The slice then delays the sample by ``L`` + 7 cycles in its 128x64
+memory, which holds two samples a word and alternates read and write cycles,
+so at most 247 of its 256 sample places are used.
+
+The top delays ``smp_in_valid`` by the same amount. ``eq_out_valid`` is the
+AND of the delayed sample valid and the soft-symbol valid at stage 13. When
+exactly one of the two is set, the sticky status bit ``STATUS.VALID_MISMATCH``
+is set. ``eq_out_data`` is zero while ``eq_out_valid`` is low.
+
+After a core reset or at power-up the memory returns stale or unknown data
+for up to 247 cycles. The delayed sample valid is low for that time, so such
+data never reaches a valid output or a snapshot.
+
+A change of ``DELAY`` takes effect at once. The outputs of the next 256
+cycles may pair samples with the wrong soft symbols, so ``DELAY`` is written
+while the streams are idle.
+
+5.3 Neighbor windows and the stream wrap
+----------------------------------------
+
+The block window has ten symbols, positions -3 to 6: three from the south
+neighbor (its positions 1 to 3), the block's own four and three from the
+north neighbor (its positions 0 to 2). Each block sends its positions 1 to 3
+north on ``ovl_n_out`` and its positions 0 to 2 south on ``ovl_s_out``, from
+the stage-1 register, one cycle after the soft symbols arrive.
+
+Each side has an alignment setting *a* (``CTRL.ALIGN_N``, ``CTRL.ALIGN_S``)
+of 0, 1 or 2 further register stages after the neighbor input register. For
+the own soft symbols transferred at edge *n*, the neighbor symbols are those
+transferred on that side's ``ovl_*_in`` at edge *n* + 2 - *a*. An ordinary
+neighbor, whose soft symbols arrive in the same cycle as the block's own,
+uses *a* = 1. Position 127 of the stream needs positions 0 to 2 of the next
+cycle, so the block that holds it (block 31) sets ``ALIGN_N`` to 0, and
+position 0 needs positions 125 to 127 of the previous cycle, so block 0 sets
+``ALIGN_S`` to 2. Every block then keeps the same latency. A setting of 3
+acts as 2.
+
+Each neighbor valid travels with its symbols. While it is low, that
+neighbor's three symbols enter the window as zero, the window is not taken as
+a snapshot, and the sticky status bit ``STATUS.OVL_N_LOST`` or
+``STATUS.OVL_S_LOST`` is set (only while the own soft-symbol valid is set).
+The corrected samples stay valid.
+
+6 Coefficients
+==============
+
+The store holds eight complex coefficients, one for each group and
+polarization, as 16-bit I and Q. Each slice keeps a shadow copy in clock-gated
+registers. A write reaches the store and, in the same cycle, the coefficient
+write bus, which carries one group for both polarizations with a write enable
+for each. The bus reaches all four slices after the same number of register
+stages, so every position switches to a new coefficient on the same output
+cycle. Outputs whose soft symbols are transferred 16 or more ``clk`` cycles
+after a write has reached the store use the new value.
+
+The LMS engine and configuration writes share the store and the bus. The LMS
+engine has priority. A configuration write waits for a cycle in which the
+engine writes nothing, so it is delayed by at most 256 cycles. Each LMS update
+reads, modifies and writes the store in one cycle, so a configuration write is
+never lost between the engine's read and its write. After a write the store
+holds the written value, and any later update starts from it. Which of the
+updates of a running buffer come before the write is free.
+
+A core reset clears the store and every shadow register to zero.
+
+7 Snapshots and LMS adaptation
+==============================
+
+7.1 Capture
+-----------
+
+The snapshot unit works only while ``CTRL.LMS_EN`` is set. A window at
+stage 3 is valid when the own soft-symbol valid is set, and qualified when
+both neighbor valids are set too. The decimation counter ``gap`` starts at
+zero. In each cycle with a valid window at stage 3:
+
+* if ``gap`` is not zero, it counts down by one and nothing is captured;
+* otherwise, if the unit is idle and the window is qualified, the window is
+  captured and ``gap`` is loaded with N - 1, where N is ``LMS.DECIMATION``
+  (1 to 255).
+
+A captured window is written at once to the filling buffer, at address
+``fill``, and the unit is then busy. Its matching error leaves the slice of
+position ``fill`` mod 4 eight cycles later (stage 11), is selected and
+registered beside that slice (stage 12) and reaches the snapshot unit one
+cycle later (stage 13). The unit is idle again in the next cycle. In terms of
+the soft-symbol stream, after the window of the soft symbols transferred at
+edge *n* is captured, none of edges *n* + 1 to *n* + 10 is captured, and
+the window of edge *n* + 11 can be.
+
+The snapshot is accepted if the delayed sample valid of its data is set, that
+is, exactly when its corrected samples leave ``eq_out`` as valid. The error
+is then written at address ``fill``, and ``fill`` counts up by one. A
+rejected snapshot leaves ``fill`` unchanged, and the next capture overwrites
+its window. Only one snapshot is in flight at a time, so the buffer has no
+holes and every window is paired with its own error.
+
+When ``fill`` reaches 64 the buffer is full. It is handed to the LMS engine,
+the other buffer becomes the filling buffer, and ``fill`` restarts at zero.
+The engine needs 256 cycles and its pipeline latency for a buffer, and
+filling takes at least 704 cycles, so the engine has always finished the
+other buffer by then. An assertion in the RTL checks this.
+
+Clearing ``CTRL.LMS_EN`` stops capture at once, drops a snapshot in flight,
+restarts ``fill`` at zero and clears ``gap``. A buffer already handed to the
+engine is still processed. ``STATUS.LMS_BUSY`` is set while the engine works.
+``SNAPSHOTS`` counts accepted snapshots.
+
+7.2 Update
+----------
+
+The engine takes the snapshots of a full buffer in address order and, for
+each, the groups 0 to 3 in order, one group for both polarizations in each
+cycle. For the snapshot at address *a*, the position is *a* mod 4, the window
+is the block window's symbols at positions (*a* mod 4) - 3 to (*a* mod 4) + 3
+as captured, and the error is the one written with it. The engine forms the
+scaled group sum R' of that window exactly as a slice does (section 4.2) and
+updates the coefficient of each polarization P:
+
+.. math::
+
+   \Delta = e_P \, \mathrm{conj}(R'_{g,P})
+
+   C_{g,P} \leftarrow \mathrm{sat}_{16}\left(C_{g,P} + \mathrm{rne}(\Delta / 2^s)\right)
+
+Here :math:`\Delta` has 20-bit I and Q (I = e_I R'_I + e_Q R'_Q,
+Q = e_Q R'_I - e_I R'_Q), *s* is ``LMS.STEP`` (0 to 31), and the sum is
+saturated in I and Q apart. ``rne`` rounds to the nearest integer, ties to
+even, as the IEEE 754 default rounding does (Floating-point arithmetic,
+section Rounding modes). For *s* > 0, with q = floor(Δ / 2^s) and
+r = Δ - q 2^s, the result is q + 1 when r > 2^(s-1), q when r < 2^(s-1),
+and when r = 2^(s-1) the one of q and q + 1 that is even. Rounding half up
+would turn each tie of -0.5 into 0 and each tie of +0.5 into +1, so a
+coefficient would drift upward under small steps with errors of zero mean.
+
+Each update is a read-modify-write of the store in one cycle, and the new
+value goes out on the coefficient write bus in the same cycle. Updates within
+one buffer therefore build on each other in the order given above.
+
+Note that with the correction applied, the errors depend on the coefficients
+in use when the samples passed, so bit-exact prediction of an adapting run
+needs the update timing. With ``CTRL.CORR_EN`` clear, the errors depend only
+on the inputs, and the coefficients after each buffer follow from the rules
+above alone.
+
+8 Memories
+==========
+
+The eight memories are the kit's fakeram macros behind wrappers, as listed
+below. Their Liberty views are typical only, so timing figures that rest on
+them are estimates.
+
+===================== ====== ============== =========================================
+Macro                 Count  Place          Content
+===================== ====== ============== =========================================
+``fakeram7_128x64``   4      one per slice  sample delay line, two samples a word
+``fakeram7_64x256``   2      top, ping/pong block window (160 bits), upper bits zero
+``fakeram7_64x28``    2      top, ping/pong error of the snapshot, 7-bit I/Q per polarization
+===================== ====== ============== =========================================
+
+The error word holds XI, XQ, YI and YQ from the least significant bits up.
+The window word holds the ten symbols of positions -3 to 6 from the least
+significant bits up.
+
+9 Floorplan
+===========
+
+9.1 Top outline
+---------------
+
+The top outline is an L. Its south-east corner, about a quarter of the
+bounding box, is left out for the first-pass decoder's memory array. Slices
+S1 to S3 stand in a row along the north edge with channels of at most 12 um.
+S0 stands alone in the short arm, mirrored so that its pins face the spine,
+and the hub (configuration handler, register file and coefficient store)
+stands across the spine from it. A spine of about 30 um runs the full width
+and carries the horizontal buses on M4 and M6. The short arm east of S0 holds
+snapshot capture, the LMS engine and the four snapshot memories.
+
+The spine is sized from its worst point, east of the window alignment, where
+it carries about 370 wires: a window half (129), the samples of S2 and S3
+(65), the corrected samples of S0 and S1 (66), the error select (29), the
+coefficient bus (68) and the controls (16). Only M4 and M6 count, because M2
+carries the rails and the pins of the spine's own cells. A 30 um spine has
+about 1,090 tracks on M4 and M6 after the straps, so the buses use about 34%
+of them, against a limit of 70%.
+
+The sizes are fixed from the first synthesis and written in the floorplan
+script of each level.
+
+9.2 Pins
+--------
+
+Soft symbols enter on the notch's inner edges near the inner corner, where
+``clk`` also enters. Samples enter on the west edge and corrected samples
+leave on the east edge. The overlap ports are on the north edge above S2 and
+on the south edge below the LMS area. Configuration and scan ports are on the
+north edge above the hub. The slice has all its signal pins on its south
+edge, with the memory at the east end of that edge and the memory pins facing
+the logic.
+
+9.3 Power
+---------
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top adds M7 straps, which also reach the slices' M6, and M8 and
+M9 straps for power only. The supplies are fed from the chip's bump array,
+one bump per rail every 50 um in each direction with the two rails
+interleaved. The static drop limit of 2% per rail is split as 0.5% inside the
+slice and 1.5% in the top, because the drops of the two levels add. Memory
+power is taken as 1.5 mW per 128x64, 2.5 mW per 64x256 and 0.6 mW per 64x28.
+
+10 Clock tree and threshold voltages
+====================================
+
+The ``clk`` pin sits at the inner corner. The top tree reaches the four slice
+clock pins earlier than its own sinks by the slice's own insertion delay, so
+that slice and top registers see the same mean arrival. ``cfg_clk`` has a
+small tree in the hub. The memories' clock pins hang on the register tree of
+their level.
+
+SLVT cells are used on at most 25% of the cells of each level.
+
+11 Kit update
+=============
+
+After sign-off a kit update bans cells and raises the wire capacitance of M2
+to M5 by 12%. Where its words allow two readings the stricter one is taken.
+The banned cells are listed below. The first list applies in every threshold
+voltage (suffixes ``_R``, ``_L`` and ``_SL``), the second in SLVT only.
+
+* Sub-unit-drive AOI and OAI gates of three or more inputs, and the compound
+  inverting gates of the same kind: AOI21xp33, AOI21xp5, AOI211xp5,
+  AOI22xp33, AOI22xp5, AOI221xp5, AOI222xp33, AOI31xp33, AOI31xp67,
+  AOI311xp33, AOI32xp33, AOI321xp33, AOI322xp5, AOI33xp33, AOI331xp33,
+  AOI332xp33, AOI333xp33, OAI21xp33, OAI21xp5, OAI211xp5, OAI22xp33,
+  OAI22xp5, OAI221xp5, OAI222xp33, OAI31xp33, OAI31xp67, OAI311xp33,
+  OAI32xp33, OAI321xp33, OAI322xp33, OAI33xp33, OAI331xp33, OAI332xp33,
+  OAI333xp33, A2O1A1Ixp33, A2O1A1O1Ixp25, O2A1O1Ixp33 and O2A1O1Ixp5.
+* In SLVT, the smallest inverters and buffers by area and by drive: INVxp33,
+  INVxp67 and INVx1, which tie for the smallest inverter area, and HB1xp67,
+  HB2xp67, BUFx2 and BUFx3.
+
+The update script reads the installed kit, stops if a named cell is missing,
+and writes views without those cells and with the raised capacitance in the
+extraction rules and in the placer's layer values. The ECO works on the
+routed databases of the slice and the top with the same targets and a frozen
+outline, pins and memory placement, and one slice ECO serves all four
+instances. Many banned functions exist only below unit drive, so the ECO
+restructures them, and equivalence checking proves the result.
