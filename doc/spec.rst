@@ -157,23 +157,24 @@ The pair product is shared by both polarizations, so each triple product
 contains a product within its polarization and one across polarizations.
 
 The design uses the first ``NLE_TERMS`` terms of the table below
-(``nle_pkg``, 10 to 22). The order puts the strongest kernel terms first:
-those with *m* * *n* = 0 and small offsets.
+(``nle_pkg``, 10 to 22). The order puts the strongest kernel terms first,
+those with small offsets, and fills every group with at least two terms from
+10 terms on.
 
 ==== ====== ====== ======= ==== ====== ====== =======
 t    m      n      group   t    m      n      group
 ==== ====== ====== ======= ==== ====== ====== =======
-0    0      0      0       11   0      2      1
-1    1      0      0       12   0      -2     1
-2    -1     0      0       13   1      -2     3
-3    0      1      1       14   -2     1      3
+0    0      0      0       11   2      0      0
+1    1      0      0       12   -2     0      0
+2    -1     0      0       13   0      2      1
+3    0      1      1       14   0      -2     1
 4    0      -1     1       15   -1     2      3
 5    1      -1     2       16   2      -1     3
 6    -1     1      2       17   1      2      3
-7    1      1      2       18   2      1      3
-8    -1     -1     2       19   -1     -2     3
-9    2      0      0       20   -2     -1     3
-10   -2     0      0       21   3      0      0
+7    1      -2     3       18   2      1      3
+8    -2     1      3       19   -1     -2     3
+9    1      1      2       20   -2     -1     3
+10   -1     -1     2       21   3      0      0
 ==== ====== ====== ======= ==== ====== ====== =======
 
 With 16 terms the groups hold 5, 4, 4 and 3 terms.
@@ -227,7 +228,7 @@ Stage   Register                                                     Place
 2       own window, first alignment stage; neighbor input registers  top, spine
 3       own window, second alignment stage; neighbor alignment       top, spine
 4       slice window input register, four copies                     slice
-5       pair products                                                slice
+5       pair products, summed in a group over terms of one *n*       slice
 6       triple products                                              slice
 7       scaled group sums                                            slice
 8       coefficient multiply, partial products                       slice

@@ -46,18 +46,18 @@ package nle_pkg;
   // Offsets m and n of each term, and its coefficient group. The pair product
   // uses offsets m and m + n, the triple product offset n.
   localparam int TERM_M [MAX_TERMS] = '{
-     0,  1, -1,  0,  0,  1, -1,  1, -1,  2, -2,
-     0,  0,  1, -2, -1,  2,  1,  2, -1, -2,  3
+     0,  1, -1,  0,  0,  1, -1,  1, -2,  1, -1,
+     2, -2,  0,  0, -1,  2,  1,  2, -1, -2,  3
   };
 
   localparam int TERM_N [MAX_TERMS] = '{
-     0,  0,  0,  1, -1, -1,  1,  1, -1,  0,  0,
-     2, -2, -2,  1,  2, -1,  2,  1, -2, -1,  0
+     0,  0,  0,  1, -1, -1,  1, -2,  1,  1, -1,
+     0,  0,  2, -2,  2, -1,  2,  1, -2, -1,  0
   };
 
   localparam int TERM_GROUP [MAX_TERMS] = '{
-     0,  0,  0,  1,  1,  2,  2,  2,  2,  0,  0,
-     1,  1,  3,  3,  3,  3,  3,  3,  3,  3,  0
+     0,  0,  0,  1,  1,  2,  2,  3,  3,  2,  2,
+     0,  0,  1,  1,  3,  3,  3,  3,  3,  3,  0
   };
 
   // Number of terms of a group among the first NLE_TERMS
