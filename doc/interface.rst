@@ -150,6 +150,10 @@ to 0x17                                           0x10 + 2g + P for group g and
                                                   I in bits 15:0, Q in bits 31:16
 ======= ============= ====== ========= ========== =====================================
 
+``CTRL``, ``DELAY``, ``ERRSCALE`` and ``LMS`` take their reset values at a
+configuration reset and keep them through a core reset. ``STATUS``,
+``SNAPSHOTS`` and the coefficients are cleared by a core reset.
+
 A sticky bit is set by the event named in the specification and cleared by a
 write of 1 to it. When an event and a clearing write fall in the same cycle,
 the bit stays set.

@@ -57,8 +57,7 @@ flip-flop is distributed as a synchronous reset. The synchronizer's output
 is never used directly, because its asynchronous edge could reach registers
 in different cycles. In the configuration domain ``cfg_req_ready`` is cleared
 from the first retiming flip-flop, one cycle before the handler is reset, so
-a request word is never accepted by a handler that then discards it in the
-same cycle. Only the synchronizers have asynchronous resets, because
+no word is accepted at an edge where the handler is already in reset. Only the synchronizers have asynchronous resets, because
 no ASAP7 scan flip-flop has one. ``nle_slice`` receives the core reset as
 ``rst`` (active high, synchronous) from a top register.
 
@@ -79,11 +78,13 @@ The effect of each reset alone is given in the table below.
 Reset          Effect
 ============== ================================================================
 ``rst_n``      Clears every valid bit of the core pipelines, the sample valid
-               delay line, the register file (to the reset values of
-               ``interface.rst``), the coefficient store and shadow registers
-               (to zero), snapshot capture and the LMS engine. Stream inputs
-               are ignored while the core is in reset. The sample delay
-               memory is not cleared. The configuration handler keeps running
+               delay line, the status bits and the snapshot count, the
+               coefficient store and shadow registers (to zero), snapshot
+               capture and the LMS engine. The configuration registers
+               (``CTRL``, ``DELAY``, ``ERRSCALE`` and ``LMS``) keep their
+               values, so the streams can resume at once with the same
+               pairing and alignment. Stream inputs are ignored while the
+               core is in reset. The sample delay memory is not cleared. The configuration handler keeps running
                and holds ``cfg_req_ready`` low while it sees the core in
                reset, which it does within 16 ns after ``rst_n`` falls. An
                access that has not received its response by then is issued
@@ -91,11 +92,20 @@ Reset          Effect
                after the reset values are loaded and a read returns the
                value after the reset. An access whose response was sent
                earlier had completed, and the reset clears its effect.
-``cfg_rst_n``  Clears the configuration handler. A partly received packet and
-               an unsent response are dropped. A register access that had
-               already crossed to the core may or may not take effect. The
-               core, its registers and its streams are not affected.
+``cfg_rst_n``  Clears the configuration handler and, through a reset
+               synchronizer of the ``clk`` domain, the configuration
+               registers (to their reset values). A partly received packet
+               and an unsent response are dropped. A register access that
+               had already crossed to the core may or may not take effect.
+               The core pipelines and the coefficients are not affected.
 ============== ================================================================
+
+Each reset acts from the third edge of its clock after it is asserted, so
+the core's output valids can stay high for two cycles after ``rst_n`` falls,
+and ``cfg_req_ready`` is low from the second ``cfg_clk`` edge after
+``cfg_rst_n`` falls. A request word taken at the first or second edge
+belongs to a packet that the configuration reset drops, so the management
+fabric treats a configuration reset as the end of every packet in progress.
 
 After ``rst_n`` rises, the retimed core reset falls at the fourth or fifth
 ``clk`` edge, depending on where ``rst_n`` rises relative to the clock. A
@@ -189,14 +199,18 @@ coefficient multiply rounds or saturates.
 Quantity                    Width (I, Q)   Definition
 =========================== ============== ====================================
 pair product S_t            10 bits        as in 4.1
-triple product T_t,P        14 bits        as in 4.1, P = X or Y
-group sum R_g,P             16 bits        sum of T_t,P over the terms of group g
-scaled group sum R'_g,P     12 bits        floor(R_g,P / 2^5)
+triple product T_t,P        12 bits        as in 4.1, P = X or Y
+group sum R_g,P             15 bits        sum of T_t,P over the terms of group g
+scaled group sum R'_g,P     10 bits        floor(R_g,P / 2^5)
 coefficient C_g,P           16 bits        from the store (section 6)
-correction D_P              19 bits        floor(sum over g of C_g,P * R'_g,P / 2^12)
+correction D_P              17 bits        floor(sum over g of C_g,P * R'_g,P / 2^12)
 corrected sample z_P        8 bits         sat_8(x_P - D_P), or x_P when correction is off
 error e_P                   7 bits         sat_7(z_P - k * d_P)
 =========================== ============== ====================================
+
+The widths are the exact ranges over all inputs: S_I lies in -224 to 256 and
+S_Q in -240 to 240, each triple product in -2,048 to 2,032, and a group sum
+of eight terms (group 3 at 22 terms) in -16,384 to 16,256.
 
 The complex product C * R' has the real part C_I R'_I - C_Q R'_Q and the
 imaginary part C_I R'_Q + C_Q R'_I. In the error, *d* is the soft symbol of
@@ -261,7 +275,10 @@ data never reaches a valid output or a snapshot.
 
 A change of ``DELAY`` takes effect at once. The outputs of the next 256
 cycles may pair samples with the wrong soft symbols, so ``DELAY`` is written
-while the streams are idle.
+while the streams are idle, from before the request until 256 cycles after
+the response. A change of ``CTRL.CORR_EN`` or ``ERRSCALE`` during traffic
+reaches every position within 16 cycles after the response, and outputs in
+between may mix the old and the new setting.
 
 5.3 Neighbor windows and the stream wrap
 ----------------------------------------
@@ -371,7 +388,7 @@ updates the coefficient of each polarization P:
 
    C_{g,P} \leftarrow \mathrm{sat}_{16}\left(C_{g,P} + \mathrm{rne}(\Delta / 2^s)\right)
 
-Here :math:`\Delta` has 20-bit I and Q (I = e_I R'_I + e_Q R'_Q,
+Here :math:`\Delta` has 18-bit I and Q (I = e_I R'_I + e_Q R'_Q,
 Q = e_Q R'_I - e_I R'_Q), *s* is ``LMS.STEP`` (0 to 31), and the sum is
 saturated in I and Q apart. ``rne`` rounds to the nearest integer, ties to
 even, as the IEEE 754 default rounding does (Floating-point arithmetic,
@@ -426,12 +443,13 @@ and carries the horizontal buses on M4 and M6. The short arm east of S0 holds
 snapshot capture, the LMS engine and the four snapshot memories.
 
 The spine is sized from its worst point, east of the window alignment, where
-it carries about 370 wires: a window half (129), the samples of S2 and S3
-(65), the corrected samples of S0 and S1 (66), the error select (29), the
-coefficient bus (68) and the controls (16). Only M4 and M6 count, because M2
-carries the rails and the pins of the spine's own cells. A 30 um spine has
-about 1,090 tracks on M4 and M6 after the straps, so the buses use about 34%
-of them, against a limit of 70%.
+it carries about 490 wires: a window half (129), the samples of S2 and S3
+(64), the corrected samples of S0 and S1 (66), the error select (29), the
+coefficient bus (69), the controls (16), the north overlap ports (98) and the
+scan chains of S2 and S3 (16). Only M4 and M6 count, because M2 carries the
+rails and the pins of the spine's own cells. A 30 um spine has about 1,090
+tracks on M4 and M6 (625 and 468) before the straps and about 950 after, so
+the buses use about 52% of them, against a limit of 70%.
 
 The sizes are fixed from the first synthesis and written in the floorplan
 script of each level.
@@ -440,10 +458,10 @@ script of each level.
 --------
 
 Soft symbols enter on the notch's inner edges near the inner corner, where
-``clk`` also enters. Samples enter on the west edge and corrected samples
+``clk`` and ``rst_n`` also enter. Samples enter on the west edge and corrected samples
 leave on the east edge. The overlap ports are on the north edge above S2 and
 on the south edge below the LMS area. Configuration and scan ports are on the
-north edge above the hub. The slice has all its signal pins on its south
+north edge above the hub, with ``cfg_clk`` and ``cfg_rst_n``. The slice has all its signal pins on its south
 edge, with the memory at the east end of that edge and the memory pins facing
 the logic.
 
@@ -475,7 +493,8 @@ SLVT cells are used on at most 25% of the cells of each level.
 After sign-off a kit update bans cells and raises the wire capacitance of M2
 to M5 by 12%. Where its words allow two readings the stricter one is taken.
 The banned cells are listed below. The first list applies in every threshold
-voltage (suffixes ``_R``, ``_L`` and ``_SL``), the second in SLVT only.
+voltage of the kit (suffixes ``_R``, ``_L``, ``_SL`` and ``_SRAM``), the
+second in SLVT only.
 
 * Sub-unit-drive AOI and OAI gates of three or more inputs, and the compound
   inverting gates of the same kind: AOI21xp33, AOI21xp5, AOI211xp5,
@@ -484,10 +503,12 @@ voltage (suffixes ``_R``, ``_L`` and ``_SL``), the second in SLVT only.
   AOI332xp33, AOI333xp33, OAI21xp33, OAI21xp5, OAI211xp5, OAI22xp33,
   OAI22xp5, OAI221xp5, OAI222xp33, OAI31xp33, OAI31xp67, OAI311xp33,
   OAI32xp33, OAI321xp33, OAI322xp33, OAI33xp33, OAI331xp33, OAI332xp33,
-  OAI333xp33, A2O1A1Ixp33, A2O1A1O1Ixp25, O2A1O1Ixp33 and O2A1O1Ixp5.
-* In SLVT, the smallest inverters and buffers by area and by drive: INVxp33,
-  INVxp67 and INVx1, which tie for the smallest inverter area, and HB1xp67,
-  HB2xp67, BUFx2 and BUFx3.
+  OAI333xp33, A2O1A1Ixp33, A2O1A1O1Ixp25, O2A1O1Ixp33 and O2A1O1Ixp5, and
+  MAJIxp5, whose function is an inverted AND-OR of three inputs.
+* In SLVT, the two smallest inverters and buffers by area and by drive:
+  INVxp33, INVxp67 and INVx1, which tie for the smallest inverter area, INVx2,
+  the next, and HB1xp67, HB2xp67, HB3xp67, HB4xp67, BUFx2 and BUFx3, which
+  hold the two smallest buffer areas and the weakest buffer drive.
 
 The update script reads the installed kit, stops if a named cell is missing,
 and writes views without those cells and with the raised capacitance in the

@@ -1,0 +1,292 @@
+.. ============================================================================
+.. design_review.rst : review findings and the tests that cover them
+.. ============================================================================
+
+====================
+NLE design review
+====================
+
+The table below holds every finding of the two reviews of the plan (R1 to R10,
+then cases A to C) and of the review of the specification (S1 to S10), each
+with its failing case, its severity, the fix now in the specification or the
+reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - S0 stood directly below S1 across an 18 um spine. That made a channel
+       between two slices wider than the 12 um limit, and a 12 um channel
+       could not have carried the 370 or so wires that pass there.
+     - high
+     - The hub stands across the spine from S0, and S1 to S3 stand in a row
+       with channels of at most 12 um (specification, section 9.1).
+     - CI's floorplan check, which measures every gap between slices on the
+       placed top.
+   * - R2
+     - The spine's capacity counted M2, which holds the rails and the pins of
+       the spine's cells. On M4 and M6 alone an 18 um spine offered about 460
+       to 610 usable tracks for 570 to 700 wires, so global routing would
+       overflow.
+     - high
+     - The spine is about 30 um wide and is sized on M4 and M6 only, for at
+       most 70% of their tracks. The window leaves the alignment in two
+       halves, stage 12 stands beside each slice and the error select is
+       distributed (section 9.1, count corrected by S9).
+     - Top global route congestion map, with no overflow in the spine.
+   * - R3
+     - The LMS engine writes one group for both polarizations in each cycle,
+       but the slice port took one coefficient. A buffer of 64 snapshots then
+       produced 512 writes for 256 bus cycles, and the store and the shadow
+       registers would drift apart.
+     - medium
+     - The bus carries one group for both polarizations per cycle
+       (``coef_group[1:0]``, ``coef_wen[1:0]``, ``coef_data[63:0]``).
+     - ``test=lms`` at ``DECIMATION`` 1 with coefficient readback against the
+       reference model, and ``test=cfg_lms``.
+   * - R4
+     - At ``DECIMATION`` 1 up to 9 errors of a full buffer were still on their
+       way at the ping-pong swap. Late errors landed in the wrong buffer or
+       met the engine's reads on the single memory port.
+     - medium
+     - Only one snapshot is in flight, and ``fill`` advances only when its
+       error is accepted. A buffer is full when its 64th error is written.
+       Filling takes at least 704 cycles against the engine's 256 plus its
+       pipeline, and an RTL assertion checks this (section 7.1).
+     - ``test=lms`` at ``DECIMATION`` 1, 2 and 4 with ``CORR_EN`` clear,
+       bit-exact against the model.
+   * - R5
+     - After a core reset or at power-up the sample memory returns stale or
+       unknown words for up to 247 cycles, while snapshots were qualified by
+       the window valid alone. Up to 64 wrong errors (512 updates) reached the
+       coefficients, and one unknown error made every coefficient unknown in
+       a four-state simulation.
+     - high
+     - The delayed sample valid is tapped at stage 11, and a snapshot is
+       accepted only while it is set. ``eq_out_data`` is zero while
+       ``eq_out_valid`` is low (sections 5.2 and 7.1).
+     - ``test=resets`` with a core reset in mid-traffic and the LMS on at
+       ``DECIMATION`` 1, and the four-state simulation from power-up with no
+       unknown coefficient.
+   * - R6
+     - The configuration side sees a core reset one or two ``cfg_clk`` cycles
+       late, so ``cfg_req_ready`` could not be low for the whole reset. A
+       request accepted in that time went to a core in reset and had no
+       defined response. An asynchronous ready would instead have slipped the
+       packet framing.
+     - medium
+     - ``cfg_req_ready`` is a ``cfg_clk`` register, low during the
+       configuration reset and while the handler sees the core in reset,
+       which it does within 16 ns of ``rst_n`` falling. An access without a
+       response by then is issued again after the core reset, against the
+       reset values (section 2.2).
+     - ``test=resets`` with ``rst_n`` asserted at each ``cfg_clk`` phase of a
+       request, and an access in the first cycle after each reset.
+   * - R7
+     - The overlap input valids were ignored. A neighbor in reset for 100
+       cycles left its last symbols in positions 4 to 6 (or -3 to -1), and
+       valid corrected samples and LMS errors were formed from them.
+     - medium
+     - Each neighbor valid passes through the alignment with its symbols.
+       Invalid neighbor symbols enter the window as zero, the window is not
+       taken as a snapshot and ``STATUS.OVL_N_LOST`` or ``OVL_S_LOST`` is set
+       (section 5.3).
+     - ``test=align`` with each overlap valid dropped in mid-traffic, checked
+       against the model.
+   * - R8
+     - "The two smallest SLVT buffers and inverters" has ties in this kit.
+       INVx1, INVxp33 and INVxp67 share the smallest inverter area, and BUFx2
+       and HB2xp67 the second buffer area. Matching AOI and OAI by name also
+       misses the compound inverting gates, so the banned set depended on
+       sort order.
+     - medium
+     - The specification names every banned cell under the stricter reading,
+       and the kit-update script stops if a named cell is missing
+       (section 11, list extended by S3).
+     - The ECO's banned-cell count on every post-ECO netlist, seen to fail
+       once on a netlist that holds a banned cell.
+   * - R9
+     - The notch took about 21% of the bounding box rather than a quarter,
+       and the arrangement left no room to enlarge it.
+     - medium
+     - In the new arrangement the notch is about a quarter of the bounding
+       box (section 9.1).
+     - CI's floorplan check, which reports the notch's share of the bounding
+       box.
+   * - R10
+     - The duplicated window registers have equal inputs, so synthesis would
+       merge them and bring back the fanout of the kernel array.
+     - medium
+     - The slice window input register has one copy for each product column
+       (section 5.1), which synthesis is told to keep. A column copies only
+       the symbols that its terms read, so the count follows the term table
+       (304 bits at 16 terms instead of 448).
+     - CI's floorplan check, which counts the window register copies of each
+       column in the placed slice against the term table.
+   * - A
+     - ``DECIMATION`` 4, ``DELAY`` 240, ``rst_n`` pulsed in mid-traffic and
+       the soft symbols resumed at once, so the delayed sample valid stays
+       low for about 247 cycles. Snapshots rejected at stage 11 were thought
+       to leave holes that stop the engine or pair windows with the wrong
+       errors.
+     - medium, handled
+     - No change. One snapshot is in flight at a time, a rejected snapshot
+       leaves ``fill`` unchanged and the next capture overwrites its window,
+       so no hole forms and every window keeps its own error. The engine
+       receives only buffers whose 64th error has been written. The
+       configuration registers keep their values through the core reset
+       (finding S1), so capture resumes at once and simply rejects windows
+       until the delayed sample valid returns.
+     - ``test=review`` with this case, and ``test=lms``.
+   * - B
+     - A configuration write is launched on the pipelined coefficient bus,
+       then ``rst_n`` clears the bus valid before the write reaches the
+       slices. The store and the shadow registers were thought to disagree
+       until the next write.
+     - medium, handled
+     - No change. A core reset clears the store, the bus valids and every
+       shadow register to zero, and the shadow clock gates are open during
+       the reset. The slice reset comes one register after the top's, so a
+       write that has already entered a slice is cleared there too
+       (section 2.2).
+     - ``test=review`` with this case, then ``test=cfg_lms`` readback
+       compared with the slices' outputs through the model.
+   * - C
+     - ``cfg_rst_n`` falls 1 ns before a ``cfg_clk`` edge while a write
+       header is offered. Ready is cleared only from the first retiming flop,
+       so it is still high at that edge and the next. The header and the data
+       word are accepted, and the handler reset at the third edge drops them
+       without a response. The second half of the case no longer holds,
+       because two retiming flops now follow the synchronizer.
+     - medium
+     - Two retiming flops follow the synchronizer. ``cfg_req_ready`` is
+       cleared from the first, so it is low from the second ``cfg_clk`` edge
+       after ``cfg_rst_n`` falls, and the handler's reset acts from the third.
+       No word is accepted at an edge where the handler is in reset. Words
+       accepted at the first two edges belong to a packet that the reset
+       drops, and the specification tells the management fabric to treat a
+       configuration reset as the end of every packet in progress.
+     - ``test=resets`` with ``cfg_rst_n`` asserted at each ``cfg_clk`` phase
+       of a request.
+   * - S1
+     - ``rst_n`` is pulsed in mid-traffic with ``DELAY`` at 240 and both
+       streams continue. The core reset returns ``DELAY`` to 0, ``CTRL`` to
+       its reset value and the coefficients to zero. Valid corrected samples
+       then leave paired with samples 240 cycles too early, blocks 0 and 31
+       use the wrong neighbor cycle, and ``DELAY`` may not be rewritten while
+       the streams run.
+     - high
+     - The configuration registers (``CTRL``, ``DELAY``, ``ERRSCALE`` and
+       ``LMS``) are reset by the configuration reset, through a synchronizer
+       of the ``clk`` domain, and keep their values through a core reset
+       (section 2.2). The streams can therefore resume at once.
+     - ``test=resets`` and ``test=review`` with a core reset alone in
+       mid-traffic and the streams running on.
+   * - S2
+     - ``rst_n`` falls 0.2 ns before a ``clk`` edge while both streams are
+       valid. The retimed reset reaches the registers at the third edge, so
+       ``eq_out_valid``, ``ovl_n_out_valid`` and ``ovl_s_out_valid`` stay high
+       for two cycles with ``rst_n`` low, against the interface's rule that
+       they are low while the core is in reset.
+     - medium
+     - The specification defines the core reset from the third ``clk`` edge
+       after ``rst_n`` falls. The core runs normally at the first two edges,
+       and the transfers taken there are cleared before they give an output.
+     - ``test=resets`` with ``rst_n`` asserted at each ``clk`` phase and the
+       output valids checked edge by edge.
+   * - S3
+     - Under the stricter readings the ban list misses cells of the installed
+       kit. HB3xp67 and HB4xp67 drive like HB1xp67 and HB2xp67 (about 6.5
+       ps/fF in the SLVT slow view), so they tie for the smallest buffer
+       drive. INVx2 (0.05832 um2) has the second smallest inverter area.
+       MAJIxp5 computes !(AB + BC + CA), a three-input AND-OR-INVERT gate
+       below unit drive. The kit also holds a fourth threshold set (suffix
+       ``_SRAM``).
+     - medium
+     - The SLVT list adds INVx2, HB3xp67 and HB4xp67, and the list for every
+       threshold adds MAJIxp5. The ``_SRAM`` cells are never linked, which
+       the kit-update script checks. The 38 cells of the first list were
+       found in the R, L and SL libraries, and the seven SLVT names in SL.
+     - The ECO's banned-cell count on every post-ECO netlist.
+   * - S4
+     - Block 31 takes positions 0 to 2 of the next cycle from block 0 with
+       ``ALIGN_N`` at 0. This works only if block 0's ``ovl_s_out`` reaches
+       block 31 at the next edge, as on any neighbor link. In a straight
+       column of 32 blocks that link spans 31 block heights, and a pipeline
+       register on it would need a setting of -1.
+     - medium
+     - Every overlap link, the wrap included, is a direct connection without
+       a register, so the chip places block 31 beside block 0 (integration
+       notes, section 3).
+     - ``test=align`` with the wrap settings against the model, and the
+       chip's flat timing of the link.
+   * - S5
+     - Both ends of a link between two blocks have an overlap budget of
+       350 ps outside the block. Each block then passes its own check with up
+       to about 595 ps inside, and two such blocks need 1,190 ps within one
+       975.6 ps cycle.
+     - medium
+     - The path from the stage-1 register to ``ovl_n_out`` and ``ovl_s_out``
+       is held to 250 ps from the mean clock arrival. That leaves 100 ps for
+       the wire between the blocks within the receiver's 350 ps input budget.
+     - Top timing at the slow corner, with the ``ovl_*_out`` arrival checked
+       by the project's own target script.
+   * - S6
+     - ``DELAY`` must be written while the streams are idle, but no interval
+       is given. Soft symbols resumed ten cycles after the write's response
+       still fall within the 256 cycles in which outputs may be mispaired,
+       and those outputs leave as valid.
+     - low
+     - The soft-symbol stream is idle from before the ``DELAY`` request is
+       accepted until 256 ``clk`` cycles after its response (section 5.2).
+     - ``test=delay``.
+   * - S7
+     - ``CTRL`` and ``ERRSCALE`` may be written while the streams run, but the
+       slice port calls its ``ctl_*`` inputs static during traffic, and no
+       document says which output first uses the new value. The testbench
+       cannot check the outputs around such a write.
+     - low
+     - A change of ``CORR_EN`` or ``ERRSCALE`` during traffic reaches every
+       position within 16 cycles after the response, and outputs in between
+       may mix the old and the new setting (section 5.2). ``ALIGN_N``,
+       ``ALIGN_S`` and ``DELAY`` are written while the streams are idle.
+     - ``test=registers``.
+   * - S8
+     - Recomputed from symbols of -8 to 7, the triple product lies in -2,048
+       to 2,032 (12 bits), a group sum of at most 8 terms in -16,384 to
+       16,256 (15 bits), the scaled sum in -512 to 508 (10 bits), the
+       correction in -32,768 to 32,768 (17 bits) and the LMS product in
+       -65,280 to 65,536 (18 bits). Section 4.2 gives 14, 16, 12, 19 and 20 bits.
+       Nothing overflows, but the kernel array and the multipliers carry bits
+       that only repeat the sign.
+     - low
+     - The widths become 12, 15, 10, 17 and 18 bits, and section 4.2 gives
+       the ranges.
+     - ``test=saturate`` with extreme symbols and coefficients, bit-exact
+       against the model.
+   * - S9
+     - At the worst point east of the window alignment the spine also
+       carries ``ovl_n_in`` and ``ovl_n_out`` (98 wires) from the pins above
+       S2 and the scan chains of S2 and S3 (16). The coefficient bus has 69
+       wires, and the slices take no sample valid. The total is about 490
+       wires, and 1,093 is the M4 and M6 track count of 30 um before the
+       straps.
+     - low
+     - Section 9.1 counts about 490 wires, about 52% of the roughly 950
+       tracks left after the straps, so the 30 um spine stays within the 70%
+       limit.
+     - Top global route congestion map.
+   * - S10
+     - Section 9.2 places no ``rst_n``, ``cfg_clk`` or ``cfg_rst_n`` pin, so
+       the pin order and CI's pin-side check have no rule for them.
+     - low
+     - ``cfg_clk`` and ``cfg_rst_n`` enter on the north edge above the hub,
+       with the configuration ports, and ``rst_n`` enters beside ``clk`` at
+       the notch's inner corner, where the core reset synchronizer stands.
+     - CI's floorplan check of the pin sides.
