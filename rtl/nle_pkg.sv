@@ -8,7 +8,7 @@ package nle_pkg;
   // Kernel size
   // --------------------------------------------------------------------------
 
-  localparam int NLE_TERMS     = 16;
+  localparam int NLE_TERMS     = 12;
   localparam int MAX_TERMS     = 22;
   localparam int GROUPS        = 4;
   localparam int WINDOW_HALF   = 3;
