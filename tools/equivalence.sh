@@ -1,0 +1,73 @@
+#!/bin/sh
+# ============================================================================
+# equivalence.sh : equivalence of a level's last netlist with its RTL
+# ============================================================================
+
+set -eu
+level=$1
+file_list=$2
+netlist=$3
+stages=$4
+folder=$5
+
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below.
+mkdir -p "$folder"
+work=$(realpath "$folder")
+rm -rf "$work/in"
+mkdir -p "$work/in"
+
+libraries=$(echo 'source flow/lib/kit.tcl; puts [join [kit_liberty_files] " "]' | tclsh)
+sources=$(sed -e 's|//.*||' -e '/^[[:space:]]*+/d' -e '/^[[:space:]]*$/d' "$file_list")
+
+# ----------------------------------------------------------------------------
+# Reference and netlist without the scan outputs
+# ----------------------------------------------------------------------------
+
+lib_flags=""
+for library in $libraries; do
+    lib_flags="$lib_flags --lib $library"
+done
+gatesyn ref --top "$level" $lib_flags --remove-port scan_out --threads "$FLOW_THREADS" \
+    --findings "$work/in/reference.findings" -o "$work/in/reference.v" $sources
+
+python3 - "$netlist" "$work/in/netlist.v" scan_out <<'PYTHON'
+import re, sys
+source, target, removed = sys.argv[1], sys.argv[2], sys.argv[3:]
+text = open(source).read()
+head, body = text.split(");", 1)
+opening = head.index("(") + 1
+ports = [port.strip() for port in head[opening:].split(",")]
+head = head[:opening] + ",\n    ".join(port for port in ports if port not in removed)
+for port in removed:
+    body = re.sub(r"^(\s*)output(\s+\[\d+:\d+\])?\s+%s;" % re.escape(port), r"\1wire\2 %s;" % port, body, flags=re.M)
+open(target, "w").write(head + ");" + body)
+PYTHON
+
+cp -r "$stages" "$work/in/stages"
+
+# ----------------------------------------------------------------------------
+# Job
+# ----------------------------------------------------------------------------
+
+cd "$work"
+{
+    echo "input_paths:"
+    echo "  - ['in/reference.v', 'in/reference.v.boxes']"
+    echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
+    echo "verilog_design1_top: '$level'"
+    echo "verilog_design2_top: '$level'"
+    echo "liberty_files: [$(echo $libraries | sed -e "s/\([^ ]*\)/'\1'/g" -e 's/ /, /g')]"
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+    echo "clock: ['clk']"
+    echo "constants: {scan_en: 0}"
+    echo "hints: ['in/stages']"
+    echo "threads: $FLOW_THREADS"
+    echo "budget_wall_s: 1800"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'eqcheck.log'"
+} > job.yaml
+
+eqcheck --config job.yaml
