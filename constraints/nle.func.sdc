@@ -1,0 +1,26 @@
+# ============================================================================
+# nle.func.sdc : top constraints in functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Mode figures (ps)
+# ----------------------------------------------------------------------------
+
+set sdc_clk_period      975.6
+set sdc_cfg_clk_period 4000
+set sdc_sample_in       490
+set sdc_symbol_in       390
+set sdc_overlap_in      350
+set sdc_overlap_out     350
+set sdc_sample_out      440
+set sdc_config         1800
+
+# The scan ports have no budget of their own at speed, so they get half a
+# core period each way.
+set sdc_scan_in         488
+set sdc_scan_out        488
+
+# scan_en stays free here, so that its fall before the capture edge is timed
+# at speed on every scan enable and clock gate test pin.
+
+source [file join [file dirname [info script]] nle.sdc]

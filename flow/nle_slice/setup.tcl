@@ -1,0 +1,52 @@
+# ============================================================================
+# setup.tcl : slice flow settings and pin order
+# ============================================================================
+
+source flow/lib/stage.tcl
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization    0.46
+set aspect_ratio   1.33
+set core_margin    0.54
+set sram_halo      2.0
+set tap_distance   25
+set pin_layer      M3
+
+# The slice routes on M1 to M6. M1 holds the cell pins and rails, so signal
+# wires start on M2, and clock wires on M4 for their lower resistance.
+set signal_layers  M2-M6
+set clock_layers   M4-M6
+
+# Signal pins on the south edge, west to east. The window feeds the kernel
+# array in the middle, the coefficients its multipliers, and the sample goes
+# to the memory at the east end, beside the outputs of the output unit.
+set pin_order {
+    scan_in scan_en
+    win_valid win_data
+    clk rst
+    coef_valid coef_group coef_wen coef_data
+    ctl_corr_en ctl_err_scale
+    err_valid err_data eq_valid eq_data
+    scan_out
+    ctl_delay smp_data
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set strap_pitch    5.4
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+
+set place_density  0.60
+set scan_chains    {0 1 2 3}
+set scan_column    6.0
