@@ -1,0 +1,20 @@
+# ============================================================================
+# image.tcl : pictures of the placed top and its power grid
+# ============================================================================
+
+source flow/nle/setup.tcl
+
+read_top_lefs
+read_def $flow_results/place/$flow_level.def
+
+# The rails and straps would hide the cells, so the picture of the placement
+# leaves out every metal and via layer. The display options stay set from one
+# picture to the next, so the picture of the grid turns them on again.
+set hidden {}
+set shown {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend hidden -display_option [list Layers/$layer false]
+    lappend shown  -display_option [list Layers/$layer true]
+}
+save_image -resolution 0.25 {*}$hidden $flow_results/place/$flow_level.png
+save_image -resolution 0.25 {*}$shown  $flow_results/place/$flow_level.grid.png
