@@ -8,6 +8,7 @@ module nle_config (
   input  logic        cfg_rst,
   input  logic        clk,
   input  logic        core_rst,
+  input  logic        config_rst,
 
   input  logic        cfg_req_valid,
   input  logic [31:0] cfg_req_data,
@@ -67,6 +68,7 @@ module nle_config (
   nle_regfile u_regfile (
     .clk                  (clk),
     .core_rst             (core_rst),
+    .config_rst           (config_rst),
     .access_request       (access_request),
     .access_address       (access_address),
     .access_write         (access_write),

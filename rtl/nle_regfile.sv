@@ -5,6 +5,7 @@
 module nle_regfile (
   input  logic        clk,
   input  logic        core_rst,
+  input  logic        config_rst,
 
   input  logic        access_request,
   input  logic [7:0]  access_address,
@@ -146,7 +147,7 @@ module nle_regfile (
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (config_rst) begin
       ctl_corr_en    <= 1'b0;
       ctl_lms_en     <= 1'b0;
       ctl_align_s    <= 2'd1;

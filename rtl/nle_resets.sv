@@ -8,6 +8,7 @@ module nle_resets (
   input  logic cfg_clk,
   input  logic cfg_rst_n,
   output logic core_rst,
+  output logic config_rst,
   output logic cfg_ready_clear,
   output logic cfg_rst
 );
@@ -31,6 +32,26 @@ module nle_resets (
   always_ff @(posedge clk) begin
     core_retime <= !core_rst_sync_n;
     core_rst    <= core_retime;
+  end
+
+  // --------------------------------------------------------------------------
+  // Configuration reset seen in the core domain
+  // --------------------------------------------------------------------------
+
+  // The configuration registers live in the core domain but belong to the
+  // configuration reset, so that they keep their values through a core reset.
+  logic config_rst_sync_n;
+  logic config_retime;
+
+  nle_reset_sync u_config_reset_sync (
+    .clk        (clk),
+    .rst_n      (cfg_rst_n),
+    .rst_sync_n (config_rst_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    config_retime <= !config_rst_sync_n;
+    config_rst    <= config_retime;
   end
 
   // --------------------------------------------------------------------------
