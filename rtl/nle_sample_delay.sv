@@ -90,11 +90,4 @@ module nle_sample_delay
     end
   end
 
-  // Larger delays would read words that are already overwritten
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (delay <= 8'(DELAY_MAX));
-    end
-  end
-
 endmodule

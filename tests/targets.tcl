@@ -1,0 +1,192 @@
+# ============================================================================
+# targets.tcl : cell counts, SLVT share and slice utilization
+# ============================================================================
+
+source flow/lib/kit.tcl
+source flow/lib/checks.tcl
+
+set level $::env(TARGET_LEVEL)
+set stage $::env(TARGET_STAGE)
+set build $::env(BUILD_ROOT)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+set slvt_limit          0.25
+set slice_utilization   0.46
+set utilization_margin  0.005
+set slice_estimate      26000
+set top_estimate        15000
+set total_estimate      119000
+
+# The cell counts of the specification are estimates, so each level may
+# differ from its own by a fifth and the total by a tenth.
+set level_margin        0.20
+set total_margin        0.10
+
+# ----------------------------------------------------------------------------
+# Measures
+# ----------------------------------------------------------------------------
+
+proc open_def {file} {
+    if {![file exists $file]} {
+        puts "FAIL  missing $file"
+        exit 1
+    }
+    set chip [[ord::get_db] getChip]
+    if {$chip ne "NULL"} {
+        odb::dbChip_destroy $chip
+    }
+    read_def $file
+}
+
+# Standard cells of the level itself, without taps, fill, memories and
+# slice instances
+proc level_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [is_physical $inst]} continue
+        lappend cells $inst
+    }
+    return $cells
+}
+
+proc slvt_count {cells} {
+    set count 0
+    foreach inst $cells {
+        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr count }
+    }
+    return $count
+}
+
+proc check_slvt {name} {
+    global slvt_limit
+    set cells [level_cells]
+    set share [expr {[llength $cells] ? double([slvt_count $cells]) / [llength $cells] : 1.0}]
+    check "$name SLVT share" [expr {$share <= $slvt_limit}] \
+        [format "%.1f%% of %d cells, at most %.0f%%" [expr {100 * $share}] [llength $cells] [expr {100 * $slvt_limit}]]
+}
+
+proc check_estimate {name count estimate margin} {
+    set deviation [expr {double($count) / $estimate - 1.0}]
+    check $name [expr {abs($deviation) <= $margin}] \
+        [format "%d against %d +- %.0f%% (%+.1f%%)" $count $estimate [expr {100 * $margin}] [expr {100 * $deviation}]]
+}
+
+# ----------------------------------------------------------------------------
+# Checks of the design as built
+# ----------------------------------------------------------------------------
+
+read_kit_lefs
+if {$level eq "nle"} {
+    read_lef $::env(FLOW_SLICE_LEF)
+}
+
+set slice_floorplan $build/nle_slice/floorplan/nle_slice.def
+set slice_layout    $build/nle_slice/$stage/nle_slice.def
+set top_layout      $build/nle/$stage/nle.def
+
+open_def $slice_floorplan
+check_utilization $slice_utilization $utilization_margin
+
+open_def $slice_layout
+set slice_cells [llength [level_cells]]
+check_estimate "nle_slice cells" $slice_cells $slice_estimate $level_margin
+check_slvt nle_slice
+
+if {$level eq "nle"} {
+    open_def $top_layout
+    set slices 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "nle_slice"} { incr slices }
+    }
+    set top_cells [llength [level_cells]]
+    check_estimate "nle own cells" $top_cells $top_estimate $level_margin
+    check_slvt nle
+    check_estimate "cells in all" [expr {$top_cells + $slices * $slice_cells}] $total_estimate $total_margin
+}
+lassign [check_counts] passed failed
+
+# ----------------------------------------------------------------------------
+# Self-test on spoiled copies
+# ----------------------------------------------------------------------------
+
+# Each check must fail once its target is broken in the loaded design.
+puts "\nself-test: each check on a spoiled design"
+check_reset
+
+set spoiled 0
+proc expect_failure {name script} {
+    global spoiled
+    lassign [check_counts] passed_before failed_before
+    uplevel #0 $script
+    lassign [check_counts] passed_after failed_after
+    if {$failed_after > $failed_before} {
+        puts "      spoiled $name: failed as it must"
+    } else {
+        puts "      spoiled $name: passed on a bad input"
+        incr spoiled
+    }
+}
+
+# Every cell that has an SLVT twin takes it.
+proc spoil_slvt {} {
+    foreach inst [level_cells] {
+        set name [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin]} continue
+        set master [[ord::get_db] findMaster $twin]
+        if {$master ne "NULL"} {
+            $inst swapMaster $master
+        }
+    }
+}
+
+proc spoil_count {fraction} {
+    set cells [level_cells]
+    foreach inst [lrange $cells 0 [expr {int($fraction * [llength $cells])}]] {
+        odb::dbInst_destroy $inst
+    }
+}
+
+open_def $slice_floorplan
+expect_failure "utilization" {
+    spoil_count 0.1
+    check_utilization $slice_utilization $utilization_margin
+}
+
+open_def $slice_layout
+expect_failure "slice cells" {
+    spoil_count [expr {2 * $level_margin}]
+    check_estimate "nle_slice cells" [llength [level_cells]] $slice_estimate $level_margin
+}
+expect_failure "slice SLVT share" {
+    spoil_slvt
+    check_slvt nle_slice
+}
+
+if {$level eq "nle"} {
+    open_def $top_layout
+    expect_failure "top cells" {
+        spoil_count [expr {2 * $level_margin}]
+        check_estimate "nle own cells" [llength [level_cells]] $top_estimate $level_margin
+    }
+    expect_failure "top SLVT share" {
+        spoil_slvt
+        check_slvt nle
+    }
+    expect_failure "cells in all" {
+        check_estimate "cells in all" [expr {$top_cells + ($slices - 1) * $slice_cells}] \
+            $total_estimate $total_margin
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+puts "\ntargets of $level at $stage: $passed passed, $failed failed"
+if {$spoiled} {
+    puts "self-test: $spoiled checks passed on a spoiled design"
+}
+exit [expr {$failed || $spoiled ? 1 : 0}]
