@@ -53,7 +53,16 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=resets +seed=2",
+      "+test=latency +seed=3",
+      "+test=neighbors +seed=4",
+      "+test=saturation +seed=5",
+      "+test=rounding +seed=6",
+      "+test=decimation +seed=7",
+      "+test=coefficients +seed=8",
+      "+test=review +seed=9",
+      "+test=registers +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

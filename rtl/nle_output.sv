@@ -36,8 +36,10 @@ module nle_output
 
     assign sample = lane_data[position*SAMPLE_BITS +: SAMPLE_BITS];
 
+    // The data follows the valid into reset, so it is zero in the first
+    // cycle in which the reset holds the valid low.
     always_ff @(posedge clk) begin
-      eq_out_data[position*SAMPLE_BITS +: SAMPLE_BITS] <= (lane_valid[position] && sample_valid) ? sample : '0;
+      eq_out_data[position*SAMPLE_BITS +: SAMPLE_BITS] <= (!core_rst && lane_valid[position] && sample_valid) ? sample : '0;
     end
   end
 
