@@ -57,3 +57,13 @@ reason = "flops are swapped to scan flops after the floorplan and stitched after
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
+
+# The top's memories appear in the testbench, which tests the slice where it
+# stands.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]

@@ -1,0 +1,109 @@
+.. ============================================================================
+.. verification.rst : testbench runs and the project's own checks
+.. ============================================================================
+
+=======================
+NLE verification plan
+=======================
+
+1 Testbench
+===========
+
+The self-checking testbench ``nle_tb`` drives both clocks, the sample,
+soft-symbol and overlap streams and the configuration packets, and compares
+every output in every cycle with the reference model ``nle_model``. The
+model is written from the specification alone: it keeps its own copy of the
+kernel term table and takes only ``NLE_TERMS`` from the package. The bench
+reads no internal signal of the design and writes no file. The slice is
+tested where it stands, inside the top.
+
+The runs are listed in the table below. Each is one plusargs entry of
+``designs/nle.json``.
+
+============================== ==============================================
+Run                            Checks
+============================== ==============================================
+``+test=workload +seed=1``     Continuous traffic through a nonlinear channel
+                               with the LMS adapting at decimation 1 and the
+                               correction applied. Outputs are bit-exact
+                               whenever the coefficients are static, and the
+                               mean squared error must fall. Gives the
+                               throughput and latency figures and the
+                               activity for power.
+``+test=resets +seed=2``       Core reset at each ``cfg_clk`` phase of a
+                               request (45 steps of 1.37 ns), configuration
+                               reset before each edge of a packet with
+                               response backpressure, each reset alone in
+                               mid-traffic and both together, at the
+                               minimum length. Checks which writes survive,
+                               the ``cfg_req_ready`` rules, that a transfer at
+                               the sixth edge after release is taken, and an
+                               access right after each reset.
+``+test=latency +seed=3``      ``DELAY`` 0, 240 (also written as 255 and read
+                               back as 240) and 97 with the latency measured,
+                               valid gaps on both streams, valid mismatches
+                               and ``STATUS.VALID_MISMATCH``.
+``+test=neighbors +seed=4``    All 16 alignment pairs including 3, north and
+                               south valids dropped in mid-traffic, LMS
+                               buffers with drops at the ordinary, block 0
+                               and block 31 settings.
+``+test=saturation +seed=5``   The corrected sample, the error and the
+                               coefficient add saturated both ways, and the
+                               widest products (all symbols at -8).
+``+test=rounding +seed=6``     Every LMS update an exact tie at step 1, three
+                               buffers bit-exact with the correction off. The
+                               steps sum to 56 with ties to even and would sum
+                               to 141 with ties rounded up.
+``+test=decimation +seed=7``   Decimation 1, 2, 4 and 13 over several buffers
+                               with gaps and drops, coefficients bit-exact
+                               after each buffer, ``LMS_EN`` cleared while the
+                               engine works, read-back coefficients checked
+                               through the outputs.
+``+test=coefficients +seed=8`` Coefficient writes and reads while the engine
+                               runs, then the read-back values checked
+                               against the outputs with the correction on.
+``+test=review +seed=9``       Core reset in mid-traffic with the LMS at
+                               decimation 4 and ``DELAY`` 240 (the buffer
+                               fills without holes, coefficients bit-exact),
+                               and a core reset at 64 points of a coefficient
+                               write (store and slices agree afterwards).
+``+test=registers +seed=10``   Reset values, read and write, reserved bits,
+                               clamps, unmapped addresses, write-1-to-clear
+                               while events continue, and the effect of each
+                               reset alone on every register.
+============================== ==============================================
+
+The bench does not drive scan and does not check ``scan_out``, which the
+scan shift check below covers. With the correction on, outputs are not
+compared while the engine may be updating, because their exact coefficients
+depend on the update timing. Their valids are still checked. The rule that an
+event in the cycle of a clearing write leaves the sticky bit set cannot be
+isolated from outside the block, so the bench shows only that the bit stays
+set while events continue through the clear.
+
+2 Own checks
+============
+
+The checks below cover what the sign-off command does not measure. Each is
+a make target of ``tests/checks.mk`` and has a self-test that must fail on a
+spoiled input.
+
+===================== ======================================================
+Target                Check
+===================== ======================================================
+``check-scan``        Traces every chain of a stitched netlist and shifts a
+                      pattern through it at 10 ns with the kit's cell
+                      models. Each chain must return the pattern after
+                      exactly its traced length, with its polarity.
+``check-four-state``  Starts every register unknown, asserts both resets
+                      for 20 ns and checks that ``eq_out_valid``,
+                      ``ovl_n_out_valid``, ``ovl_s_out_valid``,
+                      ``cfg_req_ready`` and ``cfg_rsp_valid`` are known from
+                      the third edge after the reset is asserted, with and
+                      without traffic.
+``check-targets``     SLVT share of cells, cells per level against the
+                      estimates and the slice's starting utilization.
+``check-floorplan``   Outline, notch share, channels between slices, pin
+                      sides, macro orientation, keep-outs, routing layers,
+                      scan chains and window register copies.
+===================== ======================================================
