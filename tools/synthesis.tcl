@@ -2,7 +2,7 @@
 # synthesis.tcl : synthesis of one level at the slow corner
 # ============================================================================
 
-lassign $argv top file_list sdc result_dir
+lassign $argv top file_list sdc result_dir boxes
 set_thread_count $::env(FLOW_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -61,7 +61,13 @@ foreach line [split [read [open $file_list]] "\n"] {
         lappend sources $line
     }
 }
-read_rtl -top $top {*}$includes {*}$sources
+# A hardened level below is read as a black box, and its instances are kept.
+set box_options {}
+foreach box $boxes {
+    lappend box_options -blackbox $box
+}
+
+read_rtl -top $top {*}$includes {*}$box_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # ----------------------------------------------------------------------------

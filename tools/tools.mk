@@ -30,7 +30,8 @@ VIEWER       = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # ----------------------------------------------------------------------------
 
 EQUIVALENCE  = tools/equivalence.sh
-SIMULATE     = poppy sim
+SIMULATE       = poppy sim
+SIMULATE_BENCH = tools/simulate.sh
 
 # ----------------------------------------------------------------------------
 # Versions
