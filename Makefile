@@ -14,8 +14,21 @@ LEVEL_FLOW   := flow/$(LEVEL)
 FLOW_LIBRARY := $(addprefix flow/lib/,kit.tcl stage.tcl pins.tcl scan.tcl report.tcl)
 CONSTRAINTS  := $(wildcard constraints/$(LEVEL).sdc constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc)
 
+# Every script of a level but the stages, the check and the picture is
+# sourced by the stages, so each stage depends on all of them.
+LAYOUT_STAGES := floorplan scan place cts global_route route finish views
+LEVEL_SCRIPTS  = $(filter-out $(addprefix $(LEVEL_FLOW)/,$(addsuffix .tcl,$(LAYOUT_STAGES)) check.tcl image.tcl), \
+                   $(wildcard $(LEVEL_FLOW)/*.tcl))
+PICTURE_SCRIPT = $(firstword $(wildcard $(LEVEL_FLOW)/image.tcl) flow/lib/picture.tcl)
+
+# Further LEF and Liberty files that the stage openers read after the kit
+EXTRA_LEFS   ?=
+EXTRA_LIBS   ?=
+
 export FLOW_LEVEL   := $(LEVEL)
 export FLOW_RESULTS := $(RESULTS)
+export FLOW_EXTRA_LEFS := $(EXTRA_LEFS)
+export FLOW_EXTRA_LIBS := $(EXTRA_LIBS)
 export FLOW_THREADS PLATFORM_DIR
 
 include tools/tools.mk
@@ -23,9 +36,45 @@ include tools/tools.mk
 export FLOW_HOOKS := $(LAYOUT_HOOKS)
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE synthesis floorplan scan place picture early-def check-floorplan equivalence clean-level
+.PHONY: all FORCE synthesis floorplan scan place cts global_route route finish views gds picture early-def check-floorplan equivalence clean-level
 
 all: place
+
+# ----------------------------------------------------------------------------
+# Views of the slice for the top
+# ----------------------------------------------------------------------------
+
+# The top synthesizes the slice as a black box and places the abstract of
+# the slice. By default (SLICE_VIEWS=views) it takes the abstract and the
+# timing views of the routed slice, which the top finds by the name of the
+# slow corner's view. SLICE_VIEWS=place takes the abstract of the placed
+# slice and no timing view, so paths at the slice pins stay untimed, which
+# serves CI.
+SLICE_VIEWS ?= views
+
+ifeq ($(LEVEL),nle)
+SYNTHESIS_BOXES := nle_slice
+SLICE_RESULTS   := $(BUILD_ROOT)/nle_slice
+ifeq ($(SLICE_VIEWS),place)
+SLICE_LEF       := $(SLICE_RESULTS)/place/nle_slice.lef
+SLICE_LIB       :=
+else
+SLICE_LEF       := $(SLICE_RESULTS)/views/nle_slice.lef
+SLICE_LIB       := $(SLICE_RESULTS)/views/nle_slice.SS.lib
+endif
+LEVEL_VIEWS     := $(SLICE_LEF) $(if $(SLICE_LIB),$(foreach corner,SS TT FF,$(SLICE_RESULTS)/views/nle_slice.$(corner).lib))
+
+export FLOW_SLICE_LEF := $(SLICE_LEF)
+export FLOW_SLICE_LIB := $(SLICE_LIB)
+
+# The slice's own make decides whether its views are up to date. It is run
+# once for all of them, so that parallel jobs never build the slice twice.
+$(LEVEL_VIEWS): slice-views ;
+
+.PHONY: slice-views
+slice-views:
+	@$(MAKE) --no-print-directory --silent LEVEL=nle_slice $(LEVEL_VIEWS)
+endif
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -63,7 +112,7 @@ $(RESULTS)/synthesis/inputs.sha: $(FILE_LIST) $(RTL_SOURCES) $(RTL_INCLUDES) $(C
 	$(write_stamp)
 
 $(RESULTS)/synthesis/$(LEVEL).v: $(RESULTS)/synthesis/inputs.sha
-	$(call logged,synthesis,$(SYNTHESIZE) $(LEVEL) $(FILE_LIST) constraints/$(LEVEL).func.sdc $(@D))
+	$(call logged,synthesis,$(SYNTHESIZE) $(LEVEL) $(FILE_LIST) constraints/$(LEVEL).func.sdc $(@D) "$(SYNTHESIS_BOXES)")
 
 synthesis: $(RESULTS)/synthesis/$(LEVEL).v
 
@@ -71,21 +120,53 @@ synthesis: $(RESULTS)/synthesis/$(LEVEL).v
 # Layout stages
 # ----------------------------------------------------------------------------
 
-# Each stage reads the database of the stage before and saves its own.
+# Each stage reads the database of the stage before and saves its own, in
+# the folder of the stage's name or the one given.
 define layout_stage
-$(RESULTS)/$(1)/inputs.sha: $(2) $(FLOW_LIBRARY) $(LAYOUT_FILES) $(LEVEL_FLOW)/setup.tcl $(LEVEL_FLOW)/$(1).tcl $(CONSTRAINTS) $(RESULTS)/tools.txt FORCE
+$(RESULTS)/$(3)/inputs.sha: $(2) $(FLOW_LIBRARY) $(LAYOUT_FILES) $(LEVEL_SCRIPTS) $(LEVEL_FLOW)/$(1).tcl $(LEVEL_VIEWS) $(EXTRA_LEFS) $(EXTRA_LIBS) $(CONSTRAINTS) $(RESULTS)/tools.txt FORCE
 	$$(write_stamp)
 
-$(RESULTS)/$(1)/$(LEVEL).odb: $(RESULTS)/$(1)/inputs.sha
+$(RESULTS)/$(3)/$(LEVEL).odb: $(RESULTS)/$(3)/inputs.sha
 	$$(call logged,$(1),$$(LAYOUT) $(LEVEL_FLOW)/$(1).tcl)
-	@$$(LAYOUT_LOG) $(RESULTS)/$(1)/$(1).log
+	@$$(LAYOUT_LOG) $(RESULTS)/$(3)/$(1).log
 
-$(1): $(RESULTS)/$(1)/$(LEVEL).odb
+$(1): $(RESULTS)/$(3)/$(LEVEL).odb
 endef
 
-$(eval $(call layout_stage,floorplan,$(RESULTS)/synthesis/$(LEVEL).v))
-$(eval $(call layout_stage,scan,$(RESULTS)/floorplan/$(LEVEL).odb))
-$(eval $(call layout_stage,place,$(RESULTS)/scan/$(LEVEL).odb))
+stage = $(eval $(call layout_stage,$(1),$(2),$(or $(3),$(1))))
+
+$(call stage,floorplan,$(RESULTS)/synthesis/$(LEVEL).v)
+$(call stage,scan,$(RESULTS)/floorplan/$(LEVEL).odb)
+$(call stage,place,$(RESULTS)/scan/$(LEVEL).odb)
+$(call stage,cts,$(RESULTS)/place/$(LEVEL).odb)
+$(call stage,global_route,$(RESULTS)/cts/$(LEVEL).odb)
+$(call stage,route,$(RESULTS)/global_route/$(LEVEL).odb)
+$(call stage,finish,$(RESULTS)/route/$(LEVEL).odb,final)
+
+# ----------------------------------------------------------------------------
+# GDS and hand-off views of the finished level
+# ----------------------------------------------------------------------------
+
+STREAM       = klayout -zz -r
+VIEW_CORNERS = SS TT FF
+VIEW_FILES   = $(addprefix $(RESULTS)/views/$(LEVEL),.lef .v .spef .sdc $(foreach corner,$(VIEW_CORNERS),.$(corner).lib))
+
+$(RESULTS)/final/$(LEVEL).gds: $(RESULTS)/final/$(LEVEL).odb flow/lib/gds.py
+	$(call logged,gds,$(STREAM) flow/lib/gds.py)
+
+gds: $(RESULTS)/final/$(LEVEL).gds
+
+# The abstract, netlist, parasitics and SDC come from one session, and the
+# timing view of each corner from a session of its own.
+$(RESULTS)/views/$(LEVEL).lef: $(RESULTS)/final/$(LEVEL).odb flow/lib/views.tcl $(CONSTRAINTS)
+	$(call logged,views,$(LAYOUT) flow/lib/views.tcl)
+
+$(RESULTS)/views/$(LEVEL).v $(RESULTS)/views/$(LEVEL).spef $(RESULTS)/views/$(LEVEL).sdc: $(RESULTS)/views/$(LEVEL).lef
+
+$(RESULTS)/views/$(LEVEL).%.lib: $(RESULTS)/final/$(LEVEL).odb flow/lib/timing_view.tcl $(CONSTRAINTS) constraints/$(LEVEL).views.sdc
+	$(call logged,timing_view.$*,VIEW_CORNER=$* $(LAYOUT) flow/lib/timing_view.tcl)
+
+views: $(VIEW_FILES) $(RESULTS)/final/$(LEVEL).gds
 
 # ----------------------------------------------------------------------------
 # Views and checks of the placed level
@@ -94,13 +175,18 @@ $(eval $(call layout_stage,place,$(RESULTS)/scan/$(LEVEL).odb))
 early-def: $(RESULTS)/place/$(LEVEL).odb
 	@echo $(RESULTS)/place/$(LEVEL).def
 
-$(RESULTS)/place/$(LEVEL).png: $(RESULTS)/place/$(LEVEL).odb flow/lib/picture.tcl
-	$(call logged,picture,$(VIEWER) flow/lib/picture.tcl)
+# The abstract of the placed level, for the level above until this one is
+# routed
+$(RESULTS)/place/$(LEVEL).lef: $(RESULTS)/place/$(LEVEL).odb flow/lib/abstract.tcl
+	$(call logged,abstract,$(LAYOUT) flow/lib/abstract.tcl)
+
+$(RESULTS)/place/$(LEVEL).png: $(RESULTS)/place/$(LEVEL).odb $(PICTURE_SCRIPT) $(LEVEL_VIEWS)
+	$(call logged,picture,$(VIEWER) $(PICTURE_SCRIPT))
 
 picture: $(RESULTS)/place/$(LEVEL).png
 
 # The floorplan is checked as saved before the scan swap, and again as placed.
-check-floorplan: $(RESULTS)/place/$(LEVEL).odb
+check-floorplan: $(RESULTS)/place/$(LEVEL).odb $(LEVEL_VIEWS)
 	CHECK_STAGE=floorplan $(VIEWER) $(LEVEL_FLOW)/check.tcl
 	CHECK_STAGE=place $(VIEWER) $(LEVEL_FLOW)/check.tcl
 
@@ -110,3 +196,64 @@ equivalence: $(RESULTS)/place/$(LEVEL).odb
 
 clean-level:
 	rm -rf $(RESULTS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_RESULTS := $(BUILD_ROOT)/ci
+CI_CORES   ?= 4
+SIGNOFF    ?= signoff
+
+# The sign-off checks of every landing. They stand in a variable because
+# their commas would split the arguments of call.
+CI_CHECKS  := lock,design,bench,coverage,mutants
+
+# A step keeps its output in a log under build/ci, shows the verdict, and on
+# a failure shows the end of the log.
+define ci_step
+	@mkdir -p $(CI_RESULTS)
+	@echo "ci: $(1)"
+	@$(2) > $(CI_RESULTS)/$(1).log 2>&1 || { tail -40 $(CI_RESULTS)/$(1).log; echo "ci: $(1) failed, see $(CI_RESULTS)/$(1).log"; exit 1; }
+	@grep -h '^SIGNOFF' $(CI_RESULTS)/$(1).log | sed 's/^/ci: $(1): /' || true
+endef
+
+CI_STEPS := signoff_slice signoff_top flow_slice early_slice checks_slice flow_top early_top
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+# The benches run beside the flows. The top's flow waits for the slice's,
+# whose placed abstract it reads, and make stops at the first failure.
+ci:
+	@$(MAKE) --no-print-directory -j 3 $(addprefix ci-,$(CI_STEPS))
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+ci-signoff_slice:
+	$(call ci_step,signoff_slice,$(SIGNOFF) run signoff/nle_slice.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_RESULTS)/signoff_slice)
+
+ci-signoff_top:
+	$(call ci_step,signoff_top,$(SIGNOFF) run signoff/nle.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_RESULTS)/signoff_top)
+
+# Synthesis, floorplan, scan and placement of the slice, its floorplan
+# checks and the equivalence of its placed netlist with the RTL
+ci-flow_slice:
+	$(call ci_step,flow_slice,$(MAKE) --no-print-directory LEVEL=nle_slice place check-floorplan equivalence)
+
+ci-early_slice: ci-flow_slice
+	$(call ci_step,early_slice,$(SIGNOFF) run signoff/nle_slice.toml --early $(BUILD_ROOT)/nle_slice/place/nle_slice.def -j $(CI_CORES) --out $(CI_RESULTS)/early_slice)
+
+ci-checks_slice: ci-flow_slice
+	$(call ci_step,checks_slice,$(MAKE) --no-print-directory LEVEL=nle_slice checks)
+
+ci-flow_top: ci-flow_slice
+	$(call ci_step,flow_top,$(MAKE) --no-print-directory LEVEL=nle SLICE_VIEWS=place place check-floorplan)
+
+# The top is judged with the abstract of the placed slice.
+ci-early_top: ci-flow_top
+	$(call ci_step,early_top,$(SIGNOFF) run signoff/nle.toml -D slice_lef=$(BUILD_ROOT)/nle_slice/place/nle_slice.lef --early $(BUILD_ROOT)/nle/place/nle.def -j $(CI_CORES) --out $(CI_RESULTS)/early_top)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+include tests/checks.mk

@@ -15,10 +15,11 @@ set sdc_overlap_out     350
 set sdc_sample_out      440
 set sdc_config         1800
 
-# The scan ports have no budget of their own at speed, so they get half a
-# core period each way.
-set sdc_scan_in         488
-set sdc_scan_out        488
+# The scan ports have no budget of their own at speed. The tester drives and
+# samples them close to the block, so they get a fifth of the core period
+# outside, which leaves the slices' scan outputs time to cross the top.
+set sdc_scan_in         200
+set sdc_scan_out        200
 
 # scan_en stays free here, so that its fall before the capture edge is timed
 # at speed on every scan enable and clock gate test pin.

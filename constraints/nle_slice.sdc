@@ -25,7 +25,12 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram7_128x64]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without drivers (sdc_port_drivers 0), because
+# a driver would be counted into every arc of the view and the top times its
+# own drivers into the slice pins.
+if {![info exists sdc_port_drivers] || $sdc_port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -81,7 +81,8 @@
   "macros": [
     "fakeram7_128x64",
     "fakeram7_64x256",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "nle_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -27,12 +27,26 @@ sdc  = ["constraints/nle.shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # The specification gives scan no at-speed budget, so in functional mode the
-# scan ports get half the core period each way.
+# scan ports get a fifth of the core period outside the block each way.
 [[timing.port]]
 name      = ["scan_en", "scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.488]
-output_ns = [0.0, 0.488]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+# ----------------------------------------------------------------------------
+# Slice partition
+# ----------------------------------------------------------------------------
+
+[vars]
+slice_views = "build/nle_slice/views"
+slice_lef   = "build/nle_slice/views/nle_slice.lef"
+
+[[macro]]
+name = "nle_slice"
+lef  = "$slice_lef"
+gds  = "build/nle_slice/final/nle_slice.gds"
+lib  = { slow = "$slice_views/nle_slice.SS.lib", typical = "$slice_views/nle_slice.TT.lib", fast = "$slice_views/nle_slice.FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings

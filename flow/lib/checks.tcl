@@ -186,7 +186,7 @@ proc is_buffer {inst} {
 # passing through buffers and inverters.
 proc chain_next {net port} {
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
         set further {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {

@@ -58,3 +58,33 @@ proc report_stage {stage} {
     report_design_area
     puts [join $lines "\n"]
 }
+
+# Insertion delay and skew of each clock at every corner. The mean arrival
+# at the register clock pins is the figure that the level above balances
+# against.
+proc report_clock_tree {stage corners} {
+    global flow_results
+    set folder $flow_results/$stage
+    file mkdir $folder
+    set lines {}
+    foreach clock [get_name [all_clocks]] {
+        foreach corner $corners {
+            lappend lines [format "%-22s %.1f" latency_${clock}_${corner}_ps [mean_clock_arrival $clock $corner]]
+        }
+    }
+    set report [open $folder/clock.rpt w]
+    puts $report [join $lines "\n"]
+    close $report
+    foreach corner $corners {
+        report_clock_latency -corner $corner -digits 1 >> $folder/clock.rpt
+        report_clock_skew -corner $corner -digits 1 >> $folder/clock.rpt
+    }
+    puts [join $lines "\n"]
+}
+
+# Markers that the router's own report lists, one per violation
+proc route_violations {report} {
+    if {![file exists $report]} { return 0 }
+    set text [read [open $report]]
+    regexp -all {violation type} $text
+}

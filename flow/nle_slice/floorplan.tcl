@@ -38,7 +38,8 @@ puts [format "outline: cells %.1f um2, core %.3f x %.3f um, utilization %.1f%%" 
 # ----------------------------------------------------------------------------
 
 # The memory stands at the east end of the pin edge. Its pins are on its west
-# side in R0, so they face the logic.
+# side in R0, so they face the logic. place_macro moves it by less than a
+# track so that its pins lie on the M4 tracks, which the router needs.
 set memories {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend memories $inst }
@@ -51,9 +52,8 @@ set core [$block getCoreArea]
 set sram_width [[$sram getMaster] getWidth]
 set column [expr {$unit * $kit_column}]
 set sram_x [expr {[$core xMin] + $column * floor(([$core xMax] - $sram_width - [$core xMin]) / $column)}]
-$sram setOrient R0
-$sram setLocation [expr {int($sram_x)}] [$core yMin]
-$sram setPlacementStatus FIRM
+place_macro -macro_name [$sram getName] -orientation R0 \
+    -location [list [expr {$sram_x / $unit}] [expr {double([$core yMin]) / $unit}]]
 
 # ----------------------------------------------------------------------------
 # Taps and keep-out

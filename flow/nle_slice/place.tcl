@@ -39,6 +39,7 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement
+global_connect
 check_stage place
 
 # ----------------------------------------------------------------------------

@@ -50,3 +50,31 @@ set strap_pitch    5.4
 set place_density  0.60
 set scan_chains    {0 1 2 3}
 set scan_column    6.0
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Setup is repaired at the slow corner and hold at the fast one, with the
+# typical corner timed beside them.
+set timing_corners    {SS TT FF}
+
+# Clock buffers are low threshold voltage. The skew bound is the tree's own,
+# routing included.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew    25
+set clock_wire_layer  M5
+
+# The flat timing of the top reads hold inside the slice a few picoseconds
+# worse than the slice alone does, so hold gets a margin here (ps).
+set setup_margin      10
+set hold_margin       15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks that the global router keeps back for the
+# detailed router
+set routing_adjustment 0.25
