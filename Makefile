@@ -180,10 +180,13 @@ early-def: $(RESULTS)/place/$(LEVEL).odb
 $(RESULTS)/place/$(LEVEL).lef: $(RESULTS)/place/$(LEVEL).odb flow/lib/abstract.tcl
 	$(call logged,abstract,$(LAYOUT) flow/lib/abstract.tcl)
 
-$(RESULTS)/place/$(LEVEL).png: $(RESULTS)/place/$(LEVEL).odb $(PICTURE_SCRIPT) $(LEVEL_VIEWS)
+PICTURE_STAGE ?= place
+export FLOW_PICTURE_STAGE := $(PICTURE_STAGE)
+
+$(RESULTS)/$(PICTURE_STAGE)/$(LEVEL).png: $(RESULTS)/$(PICTURE_STAGE)/$(LEVEL).odb $(PICTURE_SCRIPT) $(LEVEL_VIEWS)
 	$(call logged,picture,$(VIEWER) $(PICTURE_SCRIPT))
 
-picture: $(RESULTS)/place/$(LEVEL).png
+picture: $(RESULTS)/$(PICTURE_STAGE)/$(LEVEL).png
 
 # The floorplan is checked as saved before the scan swap, and again as placed.
 check-floorplan: $(RESULTS)/place/$(LEVEL).odb $(LEVEL_VIEWS)

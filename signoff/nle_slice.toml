@@ -67,3 +67,21 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 [[macro]]
 name  = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
+
+# ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+
+# The window port carries positions p-3 to p+3 for every term count, but no
+# term of the first 12 reads the outer symbols (offsets -3 and +3).
+[[allow]]
+what   = "unread_input"
+names  = [
+  "win_data[0]", "win_data[1]", "win_data[2]", "win_data[3]", "win_data[4]", "win_data[5]",
+  "win_data[6]", "win_data[7]", "win_data[8]", "win_data[9]", "win_data[10]", "win_data[11]",
+  "win_data[12]", "win_data[13]", "win_data[14]", "win_data[15]", "win_data[96]", "win_data[97]",
+  "win_data[98]", "win_data[99]", "win_data[100]", "win_data[101]", "win_data[102]", "win_data[103]",
+  "win_data[104]", "win_data[105]", "win_data[106]", "win_data[107]", "win_data[108]", "win_data[109]",
+  "win_data[110]", "win_data[111]"
+]
+reason = "offset +3 is read only from NLE_TERMS 18 on and offset -3 from 20 on"

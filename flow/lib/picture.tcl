@@ -1,13 +1,17 @@
 # ============================================================================
-# picture.tcl : layout picture of a placed level
+# picture.tcl : layout picture of a level at one stage
 # ============================================================================
 
 source [file join [file dirname [info script]] kit.tcl]
 
 set level   $::env(FLOW_LEVEL)
 set results $::env(FLOW_RESULTS)
+set stage   place
+if {[info exists ::env(FLOW_PICTURE_STAGE)]} {
+  set stage $::env(FLOW_PICTURE_STAGE)
+}
 
 read_kit_lefs
-read_def $results/place/$level.def
+read_def $results/$stage/$level.def
 
-save_image -resolution 0.05 $results/place/$level.png
+save_image -resolution 0.05 $results/$stage/$level.png
