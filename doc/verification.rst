@@ -42,7 +42,10 @@ Run                            Checks
 ``+test=latency +seed=3``      ``DELAY`` 0, 240 (also written as 255 and read
                                back as 240) and 97 with the latency measured,
                                valid gaps on both streams, valid mismatches
-                               and ``STATUS.VALID_MISMATCH``.
+                               and ``STATUS.VALID_MISMATCH``. Sample and
+                               soft-symbol valid patterns held for L + 160
+                               cycles at ten values of L (one in each span of
+                               16 below 128, and 128 and 200).
 ``+test=neighbors +seed=4``    All 16 alignment pairs including 3, north and
                                south valids dropped in mid-traffic, LMS
                                buffers with drops at the ordinary, block 0
@@ -61,7 +64,10 @@ Run                            Checks
                                through the outputs.
 ``+test=coefficients +seed=8`` Coefficient writes and reads while the engine
                                runs, then the read-back values checked
-                               against the outputs with the correction on.
+                               against the outputs with the correction on. A
+                               configuration reset while a coefficient write
+                               waits for the engine, followed at once by a
+                               read or write of another register.
 ``+test=review +seed=9``       Core reset in mid-traffic with the LMS at
                                decimation 4 and ``DELAY`` 240 (the buffer
                                fills without holes, coefficients bit-exact),
@@ -80,6 +86,32 @@ depend on the update timing. Their valids are still checked. The rule that an
 event in the cycle of a clearing write leaves the sticky bit set cannot be
 isolated from outside the block, so the bench shows only that the bit stays
 set while events continue through the clear.
+
+1.1 Mutants that no test can show
+---------------------------------
+
+Three mutants of the sign-off command's draw survive, and no stimulus at the
+ports can show them. They stay listed by the check, and the bars of 26 of 30
+and 14 of 20 are met at both levels.
+
+The clock gate of the LMS engine is open at the start of a buffer, while the
+engine works and during the core reset. A mutant that holds it open gives the
+engine clock edges while it is idle. The engine's place in a buffer is back
+at its start value when it stops, and every update is formed from the
+buffer, the coefficient and the step of its own cycle, so the extra edges
+change only power (top, ``rtl/nle_lms.sv``).
+
+The top holds ``win_valid`` low while the core is in reset, and the shortest
+legal reset holds the slice's ``rst`` for more than 20 ``clk`` cycles. A
+slice output valid pipeline that loses its reset is therefore filled with
+zeros from its input within 8 cycles, before the reset ends. Only a shorter
+reset could show it (slice, ``rtl/nle_slice_output.sv``).
+
+The sample delay memory is read at a fixed distance behind its write
+address, so every sample leaves exactly L + 7 cycles after it was written,
+whatever the start address. A different start address after reset changes
+only which stale places are read in the first 247 cycles, while the delayed
+sample valid is low (slice, ``rtl/nle_sample_delay.sv``).
 
 2 Own checks
 ============

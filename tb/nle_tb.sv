@@ -1467,7 +1467,26 @@ module nle_tb;
     read_register(ADDRESS_STATUS);
   endtask
 
+  // Each valid pattern held for L + 160 cycles at one L: both streams, the
+  // soft symbols alone, both again, then gaps on each stream alone
+  task automatic valid_pattern_phase(int delay);
+    write_delay(delay);
+    gap_percent      = 0;
+    mismatch_percent = 0;
+    traffic_on       = 1;
+    wait_edges(delay + 160);
+    smp_mask = 0;
+    wait_edges(delay + 160);
+    smp_mask = 1;
+    wait_edges(delay + 160);
+    mismatch_percent = 30;
+    wait_edges(delay + 160);
+    mismatch_percent = 0;
+  endtask
+
   task automatic test_latency();
+    int pattern_delays [10] = '{5, 18, 37, 50, 71, 90, 109, 127, 128, 200};
+
     symbol_mode = SYMBOLS_RANDOM;
     sample_mode = SAMPLES_RANDOM;
     write_coefficients(random_coefficients(6000));
@@ -1489,6 +1508,11 @@ module nle_tb;
     smp_mask = 0;
     wait_edges(150);
     smp_mask = 1;
+    read_register(ADDRESS_STATUS);
+    quiet_streams();
+
+    // Sample valid delay, one L in each span of 16 below 128 and two above
+    foreach (pattern_delays[index]) valid_pattern_phase(pattern_delays[index]);
     read_register(ADDRESS_STATUS);
     quiet_streams();
   endtask
@@ -1736,6 +1760,8 @@ module nle_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_coefficients();
+    real offset;
+
     symbol_mode      = SYMBOLS_RANDOM;
     sample_mode      = SAMPLES_RANDOM;
     rsp_backpressure = 1;
@@ -1770,8 +1796,53 @@ module nle_tb;
     end
     read_coefficients();
     wait_edges(60);
+
+    // Configuration reset while a coefficient write waits for the engine,
+    // and a new packet right after it. LMS and ERRSCALE are kept at their
+    // reset values, because the reset would otherwise change the step while
+    // the engine works.
+    for (int index = 0; index < 15; index++) begin
+      quiet_streams();
+      reg_write(ADDRESS_ERRSCALE, 0);
+      reg_write(ADDRESS_LMS, LMS_RESET);
+      reg_write(ADDRESS_CTRL, ctrl_word(0, 1, 1, 1));
+      traffic_on = 1;
+      wait_buffers(1);
+      read_register(ADDRESS_STATUS);
+      offset = 10.0 + 7.0 * real'(index) + real'($urandom_range(0, 4000)) / 1000.0;
+      fork
+        begin
+          reg_write(ADDRESS_COEF + index % 8, 32'($urandom));
+          packet_after_reset(index % 5, ADDRESS_COEF + (index + 3) % 8);
+        end
+        begin
+          #(offset);
+          cfg_reset_pulse(RESET_NS);
+        end
+      join
+      wait_engine();
+      read_coefficients();
+      read_register(ADDRESS_ERRSCALE);
+    end
     rsp_backpressure = 0;
     quiet_streams();
+  endtask
+
+  // First packet after a configuration reset
+  task automatic packet_after_reset(int kind, int coef_address);
+    case (kind)
+      0: read_register(ADDRESS_ERRSCALE);
+      1: read_register(coef_address);
+      2: begin
+        reg_write(coef_address, 32'($urandom));
+        read_register(coef_address);
+      end
+      3: read_register(ADDRESS_ID);
+      default: begin
+        reg_write(ADDRESS_ERRSCALE, 6);
+        read_register(ADDRESS_ERRSCALE);
+      end
+    endcase
   endtask
 
   // --------------------------------------------------------------------------
