@@ -1,0 +1,15 @@
+name,figure,value
+nle_slice,bench_latency_cycles,13
+nle_slice,bench_positions_per_cycle,4
+nle_slice,cell_area_um2,3569.64
+nle_slice,core_area_um2,7709.18
+nle_slice,die_area_um2,7901.92
+nle_slice,excepted_endpoints,0
+nle_slice,exceptions,1
+nle_slice,hold_slack_ns,0.012063
+nle_slice,period_ns,0.9756
+nle_slice,power_mw,16.6465
+nle_slice,setup_slack_ns,0.04459
+nle_slice,synth_cells,26321
+nle_slice,timed_endpoints,14898
+nle_slice,wire_length_um,110434
