@@ -67,13 +67,21 @@ LEVEL_VIEWS     := $(SLICE_LEF) $(if $(SLICE_LIB),$(foreach corner,SS TT FF,$(SL
 export FLOW_SLICE_LEF := $(SLICE_LEF)
 export FLOW_SLICE_LIB := $(SLICE_LIB)
 
+# The GDS merge takes the slice's abstract and layout by absolute path,
+# because the reader resolves LEF paths from the DEF's folder.
+SLICE_GDS             := $(SLICE_RESULTS)/final/nle_slice.gds
+export FLOW_BLOCK_LEFS := $(abspath $(SLICE_LEF))
+export FLOW_BLOCK_GDS  := $(abspath $(SLICE_GDS))
+
+$(SLICE_GDS): slice-views ;
+
 # The slice's own make decides whether its views are up to date. It is run
 # once for all of them, so that parallel jobs never build the slice twice.
 $(LEVEL_VIEWS): slice-views ;
 
 .PHONY: slice-views
 slice-views:
-	@$(MAKE) --no-print-directory --silent LEVEL=nle_slice $(LEVEL_VIEWS)
+	@$(MAKE) --no-print-directory --silent LEVEL=nle_slice $(LEVEL_VIEWS) $(if $(SLICE_LIB),$(SLICE_GDS))
 endif
 
 # ----------------------------------------------------------------------------
@@ -151,7 +159,7 @@ STREAM       = klayout -zz -r
 VIEW_CORNERS = SS TT FF
 VIEW_FILES   = $(addprefix $(RESULTS)/views/$(LEVEL),.lef .v .spef .sdc $(foreach corner,$(VIEW_CORNERS),.$(corner).lib))
 
-$(RESULTS)/final/$(LEVEL).gds: $(RESULTS)/final/$(LEVEL).odb flow/lib/gds.py
+$(RESULTS)/final/$(LEVEL).gds: $(RESULTS)/final/$(LEVEL).odb flow/lib/gds.py $(SLICE_GDS)
 	$(call logged,gds,$(STREAM) flow/lib/gds.py)
 
 gds: $(RESULTS)/final/$(LEVEL).gds

@@ -24,12 +24,12 @@ options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.lef_files = [f"{kit}/lef/asap7_tech_1x_201209.lef"] + [
     f"{kit}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")
-] + [f"{kit}/lef/{macro}.lef" for macro in ("fakeram7_128x64", "fakeram7_64x256", "fakeram7_64x28")]
+] + [f"{kit}/lef/{macro}.lef" for macro in ("fakeram7_128x64", "fakeram7_64x256", "fakeram7_64x28")] + os.environ.get("FLOW_BLOCK_LEFS", "").split()
 
 # Cells named FOREIGN in their LEF are taken from the kit's layouts and kept
 # as instances. The memories have no layout and stay as their LEF shapes.
 lefdef.macro_resolution_mode = 0
-lefdef.macro_layout_files = [f"{kit}/gds/asap7sc7p5t_28_{vt}_220121a.gds" for vt in ("R", "L", "SL")]
+lefdef.macro_layout_files = [f"{kit}/gds/asap7sc7p5t_28_{vt}_220121a.gds" for vt in ("R", "L", "SL")] + os.environ.get("FLOW_BLOCK_GDS", "").split()
 
 # ----------------------------------------------------------------------------
 # Merge and checks

@@ -143,6 +143,30 @@ tapcell \
     -halo_width_y   $macro_halo
 
 # ----------------------------------------------------------------------------
+# Channels between slices
+# ----------------------------------------------------------------------------
+
+# The channels between S1, S2 and S3 carry wires alone. A cell in a channel
+# would be wired to the pins above the slices along the narrow strip at the
+# north edge, so the rows and taps in the channels are taken out.
+proc in_channel {channel box} {
+    lassign $channel x0 y0 x1 y1
+    expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}
+}
+
+for {set position 1} {$position < 3} {incr position} {
+    set west_box [[$block findInst [lindex $slices $position]] getBBox]
+    set east_box [[$block findInst [lindex $slices [expr {$position + 1}]]] getBBox]
+    set channel [list [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+    foreach row [$block getRows] {
+        if {[in_channel $channel [$row getBBox]]} { odb::dbRow_destroy $row }
+    }
+    foreach inst [$block getInsts] {
+        if {[in_channel $channel [$inst getBBox]]} { odb::dbInst_destroy $inst }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Power grid, pins and feed points
 # ----------------------------------------------------------------------------
 

@@ -78,14 +78,15 @@ proc free_tracks {layer facing edge from to depth} {
 # the bits of a bus ascending, spread evenly, each on the free track nearest
 # its even share. The edge is named by the side that it faces and its
 # coordinate, so the notch's west edge faces east and its north edge faces
-# south.
-proc place_along {ports layer facing edge from to} {
+# south. A track must be free for the reach in from the edge (um), which is
+# the pin's own depth unless the wire to the pin must keep to its track.
+proc place_along {ports layer facing edge from to {reach 0.4}} {
     set ports [concat {*}[lmap port $ports { port_bits $port }]]
     set depth 0.4
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     set width [expr {[$tech_layer getWidth] / $::dbu}]
     set least [expr {2 * [$tech_layer getPitch] / $::dbu}]
-    set free  [free_tracks $layer $facing $edge $from $to $depth]
+    set free  [free_tracks $layer $facing $edge $from $to [expr {max($depth, $reach)}]]
     set count [llength $ports]
     set step  [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
 
@@ -204,8 +205,11 @@ place_along [concat $configuration $scan] M5 north $box_height \
 
 # The top reaches these pins over S2 on M7 alone. Own positions 1 to 3 go
 # out, the neighbor's positions (4 to 6 of the window) come in east of them.
+# The M7 straps end a row short of the edge, so each pin's track must be
+# free all the way down to the spine, or its wire would have to step aside
+# in the narrow strip above S2.
 place_along {ovl_n_out_valid ovl_n_out_data ovl_n_in_valid ovl_n_in_data} M7 north $box_height \
-    [expr {$slice2_west + $margin}] [expr {$slice2_east - $margin}]
+    [expr {$slice2_west + $margin}] [expr {$slice2_east - $margin}] [expr {$box_height - $spine_top}]
 
 # ----------------------------------------------------------------------------
 # South edge below the LMS area: overlap with the south neighbor

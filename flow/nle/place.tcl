@@ -35,6 +35,32 @@ puts "scan: clk chains of $clk_lengths flops, cfg_clk chain of $cfg_lengths"
 set_dont_use $kit_slvt
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
+# A port above a slice is reached on M7 straight across the slice. Its
+# buffer goes into the spine under the pin, so that the wire between them
+# keeps to the pin's track and never runs along the narrow strip at the
+# north edge.
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+set row_slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "nle_slice" && [$inst getOrient] eq "R0"} {
+        lappend row_slices [$inst getBBox]
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    foreach slice $row_slices {
+        if {$pin_x < [$slice xMin] || $pin_x > [$slice xMax] || [$pin yMax] <= [$slice yMax]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set buffer [$iterm getInst]
+            $buffer setLocation $pin_x [expr {[$slice yMin] - round(2 * $unit)}]
+        }
+    }
+}
+
 repair_design
 
 run_hook before_repair

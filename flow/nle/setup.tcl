@@ -6,6 +6,7 @@ source flow/lib/stage.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
+source flow/nle/outline.tcl
 
 # ----------------------------------------------------------------------------
 # Slice views
@@ -35,6 +36,62 @@ set scan_column    6.0
 
 # A chain never ends on the first stage of a synchronizer.
 set scan_avoid_last {*_sync.stage1*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_root_buffer  BUFx16f_ASAP7_75t_R
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_wire_layer   M5
+set clock_max_skew     30
+set clock_branch_skew  10
+set scan_enable_buffer BUFx12f_ASAP7_75t_R
+
+# Mean arrival at the slice's registers from its clk pin at each corner
+# (ps), as the routed slice's clock report gives it. The slice pins must
+# lead the top's registers by this much. The branch is set at SS within the
+# tolerance, and these figures follow the slice whenever it is routed again.
+set slice_insertion_delay {SS 149.3 FF 89.0}
+set clock_lead_tolerance  10
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Setup is repaired at SS and hold at FF, the corners that sign-off judges.
+set timing_corners {SS FF}
+set setup_margin   20
+set hold_margin    10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment 0.10
+set route_passes     3
+
+# Markers of the router's report, less those of pins against the notch. The
+# router takes the area cut out of the die for an obstruction, so every pin
+# on the notch's inner edges touches it and is marked. The requirements put
+# the soft symbols on those edges, and the sign-off checker does not mark
+# them.
+proc route_faults {report} {
+    lassign [inner_corner] corner_x corner_y
+    set pattern {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)}
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set faults 0
+    foreach {- sources x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+        set on_west  [expr {abs($x0 - $corner_x) < 0.01 && abs($x1 - $corner_x) < 0.01 && $y1 <= $corner_y}]
+        set on_north [expr {abs($y0 - $corner_y) < 0.01 && abs($y1 - $corner_y) < 0.01 && $x0 >= $corner_x}]
+        if {[string match *obstruction:* $sources] && ($on_west || $on_north)} continue
+        incr faults
+    }
+    return $faults
+}
 
 # ----------------------------------------------------------------------------
 # Opening a stage
@@ -82,4 +139,32 @@ proc open_top_stage {previous} {
     read_db $flow_results/$previous/$flow_level.odb
     read_sdc constraints/$flow_level.func.sdc
     read_top_parasitics
+}
+
+# From the clock tree on, every stage times all corners, the slice too once
+# it has a view of each.
+proc read_corner_liberty {} {
+    global timing_corners slice_lib
+    read_kit_liberty $timing_corners
+    if {$slice_lib eq ""} {
+        puts "timing: no view of nle_slice, paths at the slice pins are untimed"
+        return
+    }
+    foreach corner $timing_corners {
+        read_liberty -corner $corner [string map [list .SS. .$corner.] $slice_lib]
+    }
+}
+
+# Behind the tree the port budgets count from the mean arrival at the
+# registers. The constraints pick the register nearest that mean as they are
+# read, so the wires are estimated first.
+proc open_clocked_stage {previous} {
+    global flow_level flow_results clock_wire_layer
+    read_corner_liberty
+    read_db $flow_results/$previous/$flow_level.odb
+    read_top_parasitics
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_sdc constraints/$flow_level.func.sdc
 }

@@ -1,0 +1,213 @@
+# ============================================================================
+# cts.tcl : top clock trees, slice branch and repair
+# ============================================================================
+
+source flow/nle/setup.tcl
+source flow/nle/clock.tcl
+
+read_corner_liberty
+read_db $flow_results/place/$flow_level.odb
+read_sdc constraints/$flow_level.func.sdc
+read_top_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $kit_slvt
+
+set block [ord::get_db_block]
+set clk_net [[$block findBTerm clk] getNet]
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs and slices on a tree of their own
+# and balance it against the registers. The SRAMs are hung on the register
+# tree below, and the slices get a branch of their own.
+set srams  {}
+set slices {}
+foreach iterm [$clk_net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] eq "nle_slice"} {
+        lappend slices $inst
+    } else {
+        lappend srams $inst
+    }
+    $iterm disconnect
+}
+puts "clock: [llength $slices] slices and [llength $srams] SRAMs taken off clk"
+
+# ----------------------------------------------------------------------------
+# Register trees of clk and cfg_clk
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew
+
+if {[llength [$clk_net getITerms]] != 1} {
+    error "clock: clk drives [llength [$clk_net getITerms]] pins after the tree, wanted its root alone"
+}
+set register_root [[lindex [$clk_net getITerms] 0] getInst]
+
+# ----------------------------------------------------------------------------
+# Slice branch
+# ----------------------------------------------------------------------------
+
+# The slices' registers sit behind their own tree. The top reaches the
+# slice clk pins by a branch of their own, split from the register tree at
+# the clk pin, so that the register tree can be made later than the branch
+# by exactly the slice's insertion delay. The tree builder balances the
+# four pins of the branch among themselves only.
+lassign [pin_center [$block findBTerm clk]] port_x port_y
+set slice_root [make_clock_buffer clock_slice_root $clock_root_buffer $clk_net clk_slices $port_x [expr {$port_y + 1.0}]]
+foreach slice $slices {
+    [$slice findITerm clk] connect [$block findNet clk_slices]
+}
+clock_tree_synthesis \
+    -clk_nets clk_slices \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -max_skew $clock_branch_skew
+
+# ----------------------------------------------------------------------------
+# SRAMs on the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin gets a copy of the nearest leaf buffer, driven from
+# the same net as that leaf, so it is clocked with the registers around it.
+foreach sram $srams {
+    set pin [$sram findITerm clk]
+    lassign [pin_center $pin] x y
+    set leaf [nearest_leaf $clk_net $x $y]
+    set input [[$leaf findITerm A] getNet]
+    set name "clock_[string map {. _ \\ {} [ _ ] {}} [$sram getName]]"
+    set buffer [make_clock_buffer $name [[$leaf getMaster] getName] $input ${name}_net $x $y]
+    $pin connect [[$buffer findITerm Y] getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Register tree later than the slice branch
+# ----------------------------------------------------------------------------
+
+# Buffers go in ahead of the register tree's root, or of the slice branch
+# if the registers come too late, until the mean register arrival at SS
+# lies the slice's insertion delay after the mean arrival at the slice pins.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set slice_pins [lmap slice $slices { get_pins [$slice getName]/clk }]
+set wanted [dict get $slice_insertion_delay SS]
+set lead [expr {[mean_clock_arrival clk SS] - [mean_pin_arrival $slice_pins SS]}]
+set direction [expr {$lead < $wanted ? 1 : -1}]
+set later [expr {$direction > 0 ? $register_root : $slice_root}]
+set added 0
+while {$direction * ($wanted - $lead) > $clock_lead_tolerance} {
+    if {[incr added] > 40} {
+        error "clock: the slice pins lead by [format %.1f $lead] ps after 40 buffers, wanted $wanted"
+    }
+    insert_buffer \
+        -buffer_cell $clock_delay_buffer \
+        -load_pins [get_pins [$later getName]/A] \
+        -buffer_name clock_delay \
+        -net_name clock_delay \
+        -location [list $port_x [expr {$port_y + 1.0}]]
+    estimate_parasitics -placement
+    set lead [expr {[mean_clock_arrival clk SS] - [mean_pin_arrival $slice_pins SS]}]
+}
+puts [format "clock: %d delay buffers, slice pins lead the registers by %.1f ps at SS" $added $lead]
+
+set_dont_touch [get_cells {clock_* clkbuf_*clk_slices}]
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# scan_en is timed at speed and reaches every flop of the top from the north
+# edge. The repeaters that placement left on it are replaced by a tree from
+# the tree builder, which has the same sinks as the register tree.
+set removed [remove_port_repeaters scan_en]
+set scan_net [[$block findBTerm scan_en] getNet]
+
+# The clock gates see their clock well before the registers, so their test
+# enables stay off the tree and get a short chain of their own.
+set gate_enables {}
+foreach iterm [$scan_net getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gate_enables $iterm
+        $iterm disconnect
+    }
+}
+
+clock_tree_synthesis \
+    -clk_nets [$scan_net getName] \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer
+
+# A buffer at the port drives the tree and the chain. The port's net and the
+# chain are kept as built, since the timing repair would otherwise hang the
+# chain on the tree again.
+lassign [pin_center [$block findBTerm scan_en]] scan_x scan_y
+insert_buffer \
+    -buffer_cell $scan_enable_buffer \
+    -net [$scan_net getName] \
+    -buffer_name scan_enable_port \
+    -net_name scan_enable_tree \
+    -location [list $scan_x [expr {$scan_y - 1.0}]]
+set scan_net [[$block findBTerm scan_en] getNet]
+
+set gate_x 0.0
+set gate_y 0.0
+foreach iterm $gate_enables {
+    $iterm connect $scan_net
+    lassign [pin_center $iterm] x y
+    set gate_x [expr {$gate_x + $x / [llength $gate_enables]}]
+    set gate_y [expr {$gate_y + $y / [llength $gate_enables]}]
+}
+set load_pins [lmap iterm $gate_enables { get_pins [[$iterm getInst] getName]/SE }]
+foreach share {0.8 0.5 0.2} {
+    set buffer [insert_buffer \
+        -buffer_cell $scan_enable_buffer \
+        -load_pins $load_pins \
+        -buffer_name scan_enable_gates \
+        -net_name scan_enable_gates \
+        -location [list [expr {$scan_x + $share * ($gate_x - $scan_x)}] [expr {$scan_y + $share * ($gate_y - $scan_y)}]]]
+    set load_pins [get_pins [get_full_name $buffer]/A]
+}
+set_dont_touch [get_cells scan_enable_gates*]
+set_dont_touch [get_nets [$scan_net getName]]
+puts "clock: scan_en tree built in place of $removed repeaters, [llength $gate_enables] clock gates beside it"
+
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair behind the tree
+# ----------------------------------------------------------------------------
+
+read_sdc constraints/$flow_level.func.sdc
+estimate_parasitics -placement
+
+run_hook before_repair
+run_hook before_clocked_repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# The resets are bounded by set_max_delay and carry no input delay, which
+# the timing setup check lists, so its findings are kept for reading.
+estimate_parasitics -placement
+check_setup -verbose > $flow_results/cts/check_setup.rpt
+report_clock_arrivals $flow_results/cts/clock_arrivals.rpt
+report_checks -path_delay max -scenes SS -group_path_count 1 -format end > $flow_results/cts/groups.rpt
+report_checks -path_delay min -scenes FF -group_path_count 1 -format end >> $flow_results/cts/groups.rpt
+report_stage cts
+save_stage cts

@@ -1,0 +1,46 @@
+# ============================================================================
+# finish.tcl : top fill, final database and timing
+# ============================================================================
+
+source flow/nle/setup.tcl
+source flow/nle/clock.tcl
+
+open_clocked_stage route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $flow_results/final
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# The kit's deck wants every row filled. It has no metal density rules, so
+# no metal fill is added.
+filler_placement $kit_fillers
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+set antennas [check_antennas -report_file $flow_results/final/antenna.rpt]
+drt::check_drc -output_file $flow_results/final/drc.rpt
+set markers    [route_violations $flow_results/final/drc.rpt]
+set violations [route_faults $flow_results/final/drc.rpt]
+puts "finish: $markers router markers, [expr {$markers - $violations}] of them at notch pins, $antennas antenna violations"
+
+save_stage final
+write_verilog -remove_cells [list $kit_tap {*}$kit_fillers] $flow_results/final/$flow_level.v
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+
+extract_kit_parasitics
+report_clock_arrivals $flow_results/final/clock_arrivals.rpt
+report_checks -path_delay max -scenes SS -group_path_count 1 -format end > $flow_results/final/groups.rpt
+report_checks -path_delay min -scenes FF -group_path_count 1 -format end >> $flow_results/final/groups.rpt
+report_stage final
+if {$violations || $antennas} {
+    error "finish: $violations router violations and $antennas antenna violations"
+}
