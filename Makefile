@@ -3,7 +3,6 @@
 # ============================================================================
 
 LEVEL        ?= nle_slice
-FLOW_THREADS ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_ROOT   ?= build
@@ -29,6 +28,12 @@ export FLOW_LEVEL   := $(LEVEL)
 export FLOW_RESULTS := $(RESULTS)
 export FLOW_EXTRA_LEFS := $(EXTRA_LEFS)
 export FLOW_EXTRA_LIBS := $(EXTRA_LIBS)
+# The layout tools give the same result only at the same thread count, so
+# each level's count is pinned here and not taken from the command line.
+THREADS_nle_slice     := 8
+THREADS_nle           := 4
+override FLOW_THREADS := $(THREADS_$(LEVEL))
+
 export FLOW_THREADS PLATFORM_DIR
 
 include tools/tools.mk
@@ -268,3 +273,4 @@ ci-early_top: ci-flow_top
 # ----------------------------------------------------------------------------
 
 include tests/checks.mk
+include tests/flat.mk
