@@ -41,7 +41,7 @@ include tools/tools.mk
 export FLOW_HOOKS := $(LAYOUT_HOOKS)
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE synthesis floorplan scan place cts global_route route finish views gds picture early-def check-floorplan equivalence clean-level
+.PHONY: all FORCE synthesis floorplan scan place cts global_route route finish views gds congestion picture early-def check-floorplan equivalence clean-level
 
 all: place
 
@@ -168,6 +168,12 @@ $(RESULTS)/final/$(LEVEL).gds: $(RESULTS)/final/$(LEVEL).odb flow/lib/gds.py $(S
 	$(call logged,gds,$(STREAM) flow/lib/gds.py)
 
 gds: $(RESULTS)/final/$(LEVEL).gds
+
+# The top's spine congestion, drawn from the global router's own segments
+$(RESULTS)/global_route/$(LEVEL).congestion.png: $(RESULTS)/global_route/$(LEVEL).odb $(LEVEL_FLOW)/congestion.py
+	$(call logged,congestion,$(STREAM) $(LEVEL_FLOW)/congestion.py)
+
+congestion: $(RESULTS)/global_route/$(LEVEL).congestion.png
 
 # The abstract, netlist, parasitics and SDC come from one session, and the
 # timing view of each corner from a session of its own.

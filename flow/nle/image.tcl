@@ -1,11 +1,16 @@
 # ============================================================================
-# image.tcl : pictures of the placed top and its power grid
+# image.tcl : pictures of the top and its power grid
 # ============================================================================
 
 source flow/nle/setup.tcl
 
+set stage place
+if {[info exists ::env(FLOW_PICTURE_STAGE)]} {
+    set stage $::env(FLOW_PICTURE_STAGE)
+}
+
 read_top_lefs
-read_def $flow_results/place/$flow_level.def
+read_def $flow_results/$stage/$flow_level.def
 
 # The rails and straps would hide the cells, so the picture of the placement
 # leaves out every metal and via layer. The display options stay set from one
@@ -16,5 +21,5 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend hidden -display_option [list Layers/$layer false]
     lappend shown  -display_option [list Layers/$layer true]
 }
-save_image -resolution 0.25 {*}$hidden $flow_results/place/$flow_level.png
-save_image -resolution 0.25 {*}$shown  $flow_results/place/$flow_level.grid.png
+save_image -resolution 0.25 {*}$hidden $flow_results/$stage/$flow_level.png
+save_image -resolution 0.25 {*}$shown  $flow_results/$stage/$flow_level.grid.png
