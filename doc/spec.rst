@@ -451,8 +451,21 @@ rails and the pins of the spine's own cells. A 30 um spine has about 1,090
 tracks on M4 and M6 (625 and 468) before the straps and about 950 after, so
 the buses use about 52% of them, against a limit of 70%.
 
-The sizes are fixed from the first synthesis and written in the floorplan
-script of each level.
+The sizes follow from the synthesized slice. Its core is sized for 46% of
+its area at an aspect ratio of 1.33, and the top's sizes are derived in its
+floorplan script from the slice's abstract, the spine and channel widths and
+the snapshot memories. The table below gives the outcome for the 12-term
+slice.
+
+=============================== ====================================
+Size                            Value
+=============================== ====================================
+slice die                       102.33 x 77.22 um
+top bounding box                441.50 x 191.97 um
+notch                           248.83 x 84.24 um, 24.7% of the box
+spine height                    30.24 um
+channels between S1, S2 and S3  10.1 um
+=============================== ====================================
 
 9.2 Pins
 --------
@@ -481,7 +494,10 @@ power is taken as 1.5 mW per 128x64, 2.5 mW per 64x256 and 0.6 mW per 64x28.
 
 The ``clk`` pin sits at the inner corner. The top tree reaches the four slice
 clock pins earlier than its own sinks by the slice's own insertion delay, so
-that slice and top registers see the same mean arrival. ``cfg_clk`` has a
+that slice and top registers see the same mean arrival. On the routed slice
+that delay, the mean clock arrival at its registers, is 148.9 ps at SS,
+110.6 ps at TT and 89.0 ps at FF, with 7.5 ps of skew. Flat timing across
+both levels checks the balance. ``cfg_clk`` has a
 small tree in the hub. The memories' clock pins hang on the register tree of
 their level.
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# nle.power.toml : bump feed points of the top, written by flow/nle/feed_points.tcl
+# nle.power.toml : bump feed points, written by flow/nle/feed_points.tcl
 # ============================================================================
 
 [power]
@@ -238,18 +238,6 @@ sources.VDD = [
     ["M9", 407.500, 158.500],
     ["M9", 407.500, 162.500],
     ["M9", 407.500, 166.500],
-    ["M9", 462.500, 108.500],
-    ["M9", 462.500, 112.500],
-    ["M9", 462.500, 116.500],
-    ["M9", 457.500, 108.500],
-    ["M9", 457.500, 112.500],
-    ["M9", 457.500, 116.500],
-    ["M9", 462.500, 158.500],
-    ["M9", 462.500, 162.500],
-    ["M9", 462.500, 166.500],
-    ["M9", 457.500, 158.500],
-    ["M9", 457.500, 162.500],
-    ["M9", 457.500, 166.500],
 ]
 sources.VSS = [
     ["M9", 45.000, 33.500],
@@ -396,9 +384,6 @@ sources.VSS = [
     ["M9", 130.000, 183.500],
     ["M9", 130.000, 187.500],
     ["M9", 130.000, 191.500],
-    ["M9", 195.000, 33.500],
-    ["M9", 195.000, 37.500],
-    ["M9", 195.000, 41.500],
     ["M9", 190.000, 33.500],
     ["M9", 190.000, 37.500],
     ["M9", 190.000, 41.500],
@@ -408,7 +393,6 @@ sources.VSS = [
     ["M9", 180.000, 33.500],
     ["M9", 180.000, 37.500],
     ["M9", 180.000, 41.500],
-    ["M9", 195.000, 83.500],
     ["M9", 195.000, 87.500],
     ["M9", 195.000, 91.500],
     ["M9", 190.000, 83.500],
@@ -444,9 +428,13 @@ sources.VSS = [
     ["M9", 180.000, 183.500],
     ["M9", 180.000, 187.500],
     ["M9", 180.000, 191.500],
+    ["M9", 245.000, 87.500],
     ["M9", 245.000, 91.500],
+    ["M9", 240.000, 87.500],
     ["M9", 240.000, 91.500],
+    ["M9", 235.000, 87.500],
     ["M9", 235.000, 91.500],
+    ["M9", 230.000, 87.500],
     ["M9", 230.000, 91.500],
     ["M9", 245.000, 133.500],
     ["M9", 245.000, 137.500],
@@ -472,9 +460,13 @@ sources.VSS = [
     ["M9", 230.000, 183.500],
     ["M9", 230.000, 187.500],
     ["M9", 230.000, 191.500],
+    ["M9", 295.000, 87.500],
     ["M9", 295.000, 91.500],
+    ["M9", 290.000, 87.500],
     ["M9", 290.000, 91.500],
+    ["M9", 285.000, 87.500],
     ["M9", 285.000, 91.500],
+    ["M9", 280.000, 87.500],
     ["M9", 280.000, 91.500],
     ["M9", 295.000, 133.500],
     ["M9", 295.000, 137.500],
@@ -500,9 +492,13 @@ sources.VSS = [
     ["M9", 280.000, 183.500],
     ["M9", 280.000, 187.500],
     ["M9", 280.000, 191.500],
+    ["M9", 345.000, 87.500],
     ["M9", 345.000, 91.500],
+    ["M9", 340.000, 87.500],
     ["M9", 340.000, 91.500],
+    ["M9", 335.000, 87.500],
     ["M9", 335.000, 91.500],
+    ["M9", 330.000, 87.500],
     ["M9", 330.000, 91.500],
     ["M9", 345.000, 133.500],
     ["M9", 345.000, 137.500],
@@ -528,9 +524,13 @@ sources.VSS = [
     ["M9", 330.000, 183.500],
     ["M9", 330.000, 187.500],
     ["M9", 330.000, 191.500],
+    ["M9", 395.000, 87.500],
     ["M9", 395.000, 91.500],
+    ["M9", 390.000, 87.500],
     ["M9", 390.000, 91.500],
+    ["M9", 385.000, 87.500],
     ["M9", 385.000, 91.500],
+    ["M9", 380.000, 87.500],
     ["M9", 380.000, 91.500],
     ["M9", 395.000, 133.500],
     ["M9", 395.000, 137.500],
@@ -556,13 +556,12 @@ sources.VSS = [
     ["M9", 380.000, 183.500],
     ["M9", 380.000, 187.500],
     ["M9", 380.000, 191.500],
-    ["M9", 445.000, 91.500],
+    ["M9", 440.000, 87.500],
     ["M9", 440.000, 91.500],
+    ["M9", 435.000, 87.500],
     ["M9", 435.000, 91.500],
+    ["M9", 430.000, 87.500],
     ["M9", 430.000, 91.500],
-    ["M9", 445.000, 133.500],
-    ["M9", 445.000, 137.500],
-    ["M9", 445.000, 141.500],
     ["M9", 440.000, 133.500],
     ["M9", 440.000, 137.500],
     ["M9", 440.000, 141.500],
@@ -572,9 +571,6 @@ sources.VSS = [
     ["M9", 430.000, 133.500],
     ["M9", 430.000, 137.500],
     ["M9", 430.000, 141.500],
-    ["M9", 445.000, 183.500],
-    ["M9", 445.000, 187.500],
-    ["M9", 445.000, 191.500],
     ["M9", 440.000, 183.500],
     ["M9", 440.000, 187.500],
     ["M9", 440.000, 191.500],

@@ -104,3 +104,13 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 [[macro]]
 name  = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
+
+# ----------------------------------------------------------------------------
+# Generated files
+# ----------------------------------------------------------------------------
+
+# The bump feed points follow the floorplan, which writes them again on
+# every run; the committed copy must be the one of the signed-off floorplan.
+[[rebuilt]]
+committed = "signoff/nle.power.toml"
+built     = "build/nle/floorplan/nle.power.toml"

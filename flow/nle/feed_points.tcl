@@ -63,6 +63,10 @@ foreach net_name {VDD VSS} {
 
 file mkdir $flow_results/floorplan
 set toml [open $flow_results/floorplan/$flow_level.power.toml w]
+puts $toml "# [string repeat = 76]"
+puts $toml "# $flow_level.power.toml : bump feed points, written by flow/nle/feed_points.tcl"
+puts $toml "# [string repeat = 76]"
+puts $toml ""
 puts $toml "\[power\]"
 foreach net_name {VDD VSS} {
     set entries [lmap point $feed($net_name) {
