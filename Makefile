@@ -275,8 +275,31 @@ ci-early_top: ci-flow_top
 	$(call ci_step,early_top,$(SIGNOFF) run signoff/nle.toml -D slice_lef=$(BUILD_ROOT)/nle_slice/place/nle_slice.lef --early $(BUILD_ROOT)/nle/place/nle.def -j $(CI_CORES) --out $(CI_RESULTS)/early_top)
 
 # ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+
+# Rebuilds every level to its GDS, then judges the slice before the top,
+# whose levels check needs the slice's own run on the same GDS, and ends with
+# the project's own checks. A run that gives SIGNOFF FAIL stops it.
+.PHONY: signoff signoff-levels signoff-checks
+
+signoff: signoff-levels signoff-checks
+
+signoff-levels:
+	@$(MAKE) --no-print-directory LEVEL=nle_slice views
+	@$(MAKE) --no-print-directory LEVEL=nle gds
+	$(SIGNOFF) run signoff/nle_slice.toml -j 8
+	$(SIGNOFF) run signoff/nle.toml -j 8
+
+signoff-checks: signoff-levels
+	@$(MAKE) --no-print-directory LEVEL=nle_slice checks CHECK_STAGE=final
+	@$(MAKE) --no-print-directory LEVEL=nle checks CHECK_STAGE=final
+	@$(MAKE) --no-print-directory LEVEL=nle check-flat-timing
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 
 include tests/checks.mk
 include tests/flat.mk
+include eco/eco.mk

@@ -533,3 +533,11 @@ routed databases of the slice and the top with the same targets and a frozen
 outline, pins and memory placement, and one slice ECO serves all four
 instances. Many banned functions exist only below unit drive, so the ECO
 restructures them, and equivalence checking proves the result.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit ``b4e96d1``, after both levels had been routed
+and judged by the sign-off command. From then on an RTL change needs a reason
+from a report, a review or a failing test, and the kit-update ECO changes the
+layout databases alone.

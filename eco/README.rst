@@ -1,0 +1,168 @@
+.. ============================================================================
+.. README.rst : kit update and ECO of the slice
+.. ============================================================================
+
+==========================
+Kit update and slice ECO
+==========================
+
+1 Kit update
+============
+
+The kit update bans the cells that the specification lists in its kit update
+section and raises the wire capacitance of M2 to M5 by 12%. ``kit_update.py``
+holds the list of banned cells, reads the installed ASAP7 platform and writes
+the updated views under ``build/kit_update``. That folder is laid out like
+the platform, so every flow script runs on the updated kit when
+``PLATFORM_DIR`` points to it. The script stops if a banned cell is missing
+from the LEF or the Liberty of any Vt that the platform has (R, L, SL and
+SRAM). The SRAM Vt is checked but not written, because the flow never reads
+it.
+
+The files that the update writes are listed below.
+
+=========================================== ==================================================
+File                                        Change
+=========================================== ==================================================
+``lib/NLDM``, 45 Liberty files              Banned cells removed, for the AO, INVBUF, OA,
+                                            SIMPLE and SEQ groups of RVT, LVT and SLVT at SS,
+                                            TT and FF (39 cells in RVT and LVT, 49 in SLVT)
+``lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a``  Banned cells removed
+``rcx_patterns.rules``                      M2 to M5 capacitance times 1.12
+``setRC.tcl``                               M2 to M5 capacitance times 1.12, and both
+                                            ``set_wire_rc`` lines
+``banned.txt``                              Full name of every banned cell, read by the ECO
+Technology LEF, memory LEF and Liberty      Copied unchanged
+GDS, KLayout, tracks, cell models           Linked to the platform
+=========================================== ==================================================
+
+In the extraction rules, every ``DIST`` table under a header ``Metal N OVER``,
+``UNDER``, ``OVERUNDER`` or ``DIAGUNDER`` with N from 2 to 5 is changed, which
+makes 126 tables with 1,240 rows. Each row holds spacing, coupling
+capacitance, fringe capacitance and resistance, and only the second and
+third numbers are multiplied by 1.12. The ``RESOVER`` tables, which hold
+resistance alone, and the tables of M1 and of M6 and above stay as they are.
+On the routed slice the extracted net capacitance rose by 11.4% in total,
+since wire on M6 and pin access on M1 keep their values.
+
+The placer's layer values change as shown in the table below (fF/um). The
+``set_wire_rc`` lines stand for an average wire, which runs almost wholly on
+M2 to M5 in a block routed to M6, so they are raised as well.
+
+=================== ========== ==========
+Layer or estimate   Kit        Update
+=================== ========== ==========
+M2                  0.184542   0.206687
+M3                  0.153955   0.172430
+M4                  0.189434   0.212166
+M5                  0.171593   0.192184
+Signal wires        0.173323   0.194122
+Clock wires         0.144549   0.161895
+=================== ========== ==========
+
+2 Slice ECO
+===========
+
+The ECO starts from the routed slice (``build/nle_slice/final``), which make
+still builds from the frozen RTL and scripts, and writes every result under
+``build/nle_slice_eco``. ``nle_slice_eco.tcl`` reads the updated views,
+removes the fillers and locks every placed cell, so that only the cells that
+the ECO adds or changes can move. The outline, pins, memory, taps and clock
+tree are left as they are.
+
+Each banned instance is then replaced by the rules of ``common.tcl``, in the
+order below.
+
+1. A gate whose function the kit also has at unit drive takes that cell in
+   place (``AOI21xp33`` becomes ``AOI21x1``, ``OAI22xp5`` becomes
+   ``OAI22x1``).
+2. A banned SLVT inverter or buffer takes its LVT twin, which has the same
+   layout, so its wires stay.
+3. Every other banned function is rebuilt from allowed cells next to the old
+   place, most often as its non-inverting form and an inverter
+   (``AOI322xp5`` becomes ``AO322x2`` and ``INVx1``). ``OAI322xp33`` becomes
+   ``OR2x2``, ``OA22x2`` and ``OAI21x1``, so that no input passes more than
+   two stages. The new cells take the Vt of the cell they replace, and LVT
+   where that cell would be banned.
+
+The new and widened cells are legalized and globally routed incrementally.
+Timing is repaired with the flow's own margins (10 ps setup, 15 ps hold) and
+with SLVT allowed only for paths that are still late without it. Every net
+whose pins changed or moved loses its wires, and the detailed router wires
+those nets again. The flow's own fill, view and GDS scripts then finish the
+slice from the ECO's folder with the updated views.
+
+The same replacement is applied to the synthesized netlist by
+``netlist.tcl``, which gives sign-off a reference without banned cells.
+
+3 Make targets
+==============
+
+The include ``eco/eco.mk`` adds the targets below. ``LEVEL`` selects the
+level, as for the flow.
+
+======================= =========================================================
+Target                  Result
+======================= =========================================================
+``kit-update``          Updated views in ``build/kit_update``
+``eco``                 Routed, filled and checked ECO with its GDS and views
+                        (LEF, Liberty per corner, netlist, SPEF, SDC)
+``eco-start-timing``    Timing of the start database under the raised
+                        capacitance, in ``build/LEVEL_eco/start``
+``eco-banned``          Count of banned instances in the ECO's netlists and DEF,
+                        which must be zero
+``eco-equivalence``     The ECO's netlist proved equal to the RTL
+``eco-cases``           The count and the update run on written bad inputs
+``eco-signoff``         A whole sign-off run of ``signoff/LEVEL_eco.toml``
+======================= =========================================================
+
+4 Results
+=========
+
+The slice ECO gave the figures below. Slack is at the slow corner for setup
+and at the fast corner for hold. The start figures with the kit come from
+the slice's own sign-off run, those under the raised capacitance from
+``eco-start-timing``, and those after the ECO from the sign-off run of
+``signoff/nle_slice_eco.toml``. The start could not be signed off under the
+update, because the updated Liberty has no timing for its banned cells.
+
+=============================== =============== =============== ===============
+Figure                          Start, kit      Start, update   After the ECO
+=============================== =============== =============== ===============
+Banned instances                7,751           7,751           0
+Cells (no taps or fill)         27,983          27,983          34,807
+Cell area                       3,570 um2       3,570 um2       4,421 um2
+Utilization                     51.4%           51.4%           62.4%
+SLVT share of cells             3.4%            3.4%            13.0%
+Setup slack, SS                 +44.6 ps        +23.7 ps        +41.7 ps
+Hold slack, FF                  +12.1 ps        +13.1 ps        +12.6 ps
+Clock latency, SS               148.9 ps        --              152.0 ps
+Power                           16.6 mW         --              19.4 mW
+Static IR drop                  0.42%           --              0.42%
+Router violations               0               --              0
+=============================== =============== =============== ===============
+
+Of the 7,751 banned instances, 4,940 were AOI21, AOI211, AOI22, AOI221,
+OAI21 and OAI22 gates that were taken at unit drive, 212 were SLVT inverters
+and buffers, and 2,599 were rebuilt, 1,289 of them ``OAI322xp33``. The
+replacement alone left setup at -222 ps at the slow corner, and the repair
+closed it by adding 3.1% to the cell area. Against the start, sign-off
+counts 10,012 cells added, 3,188 removed, 4,563 resized and 23,152 nets
+routed anew. Registers, the memory, the taps and the clock tree did not
+move.
+
+The whole ECO takes under two minutes on eight threads (``make eco``), of
+which the replacement, repair and detailed route take 30 seconds. The clock
+latency that the top balances against rose by 3.1 ps at SS with the wire
+capacitance, so the top must take the ECO's views.
+
+5 Sign-off
+==========
+
+``signoff/nle_slice_eco.toml`` includes the slice's limits and has the
+slice's modes, port budgets, memories and allowed structure. Its corners
+read the updated Liberty and extraction rules, and its ``[frozen]`` table
+holds the ports, pins, pin order, outline, clock tree and the placement of
+every register, the memory and the taps against the routed slice. A whole
+run passed every check but ``record``, which needs a row for the ECO in
+``runs/signoff.csv``.

@@ -1,0 +1,139 @@
+# ============================================================================
+# nle_slice_eco.tcl : kit update ECO of the routed slice
+# ============================================================================
+
+source flow/nle_slice/setup.tcl
+source eco/common.tcl
+
+set banned [eco_read_banned $kit_dir/banned.txt]
+set folder $flow_results/route
+file mkdir $folder
+
+# ----------------------------------------------------------------------------
+# Routed slice under the updated views
+# ----------------------------------------------------------------------------
+
+# The start database holds the banned cells' LEF views, but the updated
+# Liberty has no timing for them, so no repair below can choose one.
+read_kit_liberty $timing_corners
+read_db $::env(ECO_START)
+read_kit_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+remove_fillers
+set start_cells [llength [$block getInsts]]
+set start_banned [eco_banned_count $banned]
+
+# Every placed cell of the start is locked, so that legalization moves only
+# the cells that the ECO adds or widens. The outline, pins, memory and tree
+# are fixed or locked with them.
+set locked [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        dict set locked [$inst getName] [$inst getLocation]
+    }
+}
+set routed [eco_routed_pins]
+
+# ----------------------------------------------------------------------------
+# Replacement of banned cells
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+lassign [eco_replace_banned $banned] replaced added changed
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental
+
+set lines [list [format "%-34s %d" banned_start $start_banned]]
+foreach name [lsort [dict keys $replaced]] {
+    lappend lines [format "%-34s %d" banned_$name [dict get $replaced $name]]
+}
+lappend lines [format "%-34s %d" rebuilt_cells_added $added]
+lappend lines [format "%-34s %d" cells_changed [llength $changed]]
+lappend lines [format "%-34s %d" banned_left [eco_banned_count $banned]]
+eco_write_lines $folder/replaced.rpt $lines
+if {[eco_banned_count $banned]} {
+    error "eco: banned cells left after replacement"
+}
+
+# ----------------------------------------------------------------------------
+# Timing under the raised capacitance
+# ----------------------------------------------------------------------------
+
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/$flow_level.func.sdc
+set_propagated_clock [all_clocks]
+eco_write_lines $folder/replaced_timing.rpt [eco_corner_slacks $timing_corners]
+
+# Repair follows the flow's order. SLVT is allowed only for the paths that
+# are still late after a repair without it.
+global_route -start_incremental
+repair_design
+run_hook before_repair
+set_dont_use $kit_slvt
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $kit_slvt
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+eco_write_lines $folder/repaired_timing.rpt [eco_corner_slacks $timing_corners]
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ----------------------------------------------------------------------------
+
+# Every net whose pins were changed or moved loses its wires, where the
+# router or the repair has not removed them already.
+set unrouted [eco_unroute_changed $routed]
+set moved 0
+foreach {name location} $locked {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    $inst setPlacementStatus PLACED
+    if {[$inst getLocation] ne $location} { incr moved }
+}
+set rerouted [eco_unrouted_count]
+puts "eco: $rerouted nets to route, $unrouted of them unrouted here, $moved start cells moved"
+
+detailed_route \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $signal_layers -] 1] \
+    -output_drc           $folder/drc.rpt
+
+# Extraction drops the router's patches from the database, so the database
+# is saved first.
+save_stage route
+extract_kit_parasitics
+
+set violations [route_violations $folder/drc.rpt]
+set antennas   [check_antennas -report_file $folder/antenna.rpt]
+puts "eco route: $violations router violations, $antennas antenna violations"
+if {$violations || $antennas} {
+    error "eco route: $violations router violations and $antennas antenna violations left"
+}
+check_stage route
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set lines [list \
+    [format "%-34s %d" cells_start $start_cells] \
+    [format "%-34s %d" cells_routed [llength [$block getInsts]]] \
+    [format "%-34s %d" start_cells_moved $moved] \
+    [format "%-34s %d" nets_rerouted $rerouted]]
+eco_write_lines $folder/eco.rpt [concat $lines [eco_corner_slacks $timing_corners]]
+report_wire_length -summary -detailed_route
+report_clock_tree route $timing_corners
+report_stage route
