@@ -1,4 +1,19 @@
 name,figure,value
+nle,bench_latency_cycles,13
+nle,bench_positions_per_cycle,4
+nle,cell_area_um2,2986.47
+nle,core_area_um2,84413.7
+nle,die_area_um2,84755.5
+nle,excepted_endpoints,724
+nle,exceptions,7
+nle,hold_slack_ns,0.0106
+nle,max_delays_ns,0.9756
+nle,period_ns,0.9756
+nle,power_mw,95.1201
+nle,setup_slack_ns,0.06639
+nle,synth_cells,14110
+nle,timed_endpoints,19055
+nle,wire_length_um,289278
 nle_slice,bench_latency_cycles,13
 nle_slice,bench_positions_per_cycle,4
 nle_slice,cell_area_um2,3569.64

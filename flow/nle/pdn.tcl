@@ -61,8 +61,14 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Snapshot SRAMs
 # ----------------------------------------------------------------------------
 
+# The core's M5 straps cross a 64x28 memory only two or three times, and its
+# current then crowded through those few vias: the memory's pins sat 15 mV
+# below the cells around it. Over the memories the M5 straps run five times
+# as dense and drop onto the M6 straps too.
 define_pdn_grid -name srams -macro -cells {fakeram7_64x256 fakeram7_64x28} -voltage_domains CORE \
     -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.300
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
