@@ -9,6 +9,8 @@ file_list=$2
 netlist=$3
 stages=$4
 folder=$5
+boxes=${6:-}
+clocks=${7:-clk}
 
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below.
@@ -27,6 +29,9 @@ sources=$(sed -e 's|//.*||' -e '/^[[:space:]]*+/d' -e '/^[[:space:]]*$/d' "$file
 lib_flags=""
 for library in $libraries; do
     lib_flags="$lib_flags --lib $library"
+done
+for box in $boxes; do
+    lib_flags="$lib_flags --blackbox $box"
 done
 gatesyn ref --top "$level" $lib_flags --remove-port scan_out --threads "$FLOW_THREADS" \
     --findings "$work/in/reference.findings" -o "$work/in/reference.v" $sources
@@ -61,7 +66,10 @@ cd "$work"
     echo "mode: replace"
     echo "golden_x: free"
     echo "coarse_cells: true"
-    echo "clock: ['clk']"
+    echo "clock: [$(echo $clocks | sed -e "s/\([^ ]*\)/'\1'/g" -e 's/ /, /g')]"
+    # With a second clock the control rule is dropped, so glitches on
+    # clocks and resets are left to the simulator.
+    if [ "$(echo $clocks | wc -w)" -gt 1 ]; then echo "control_rule: off"; fi
     echo "constants: {scan_en: 0}"
     echo "hints: ['in/stages']"
     echo "threads: $FLOW_THREADS"
