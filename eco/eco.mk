@@ -11,6 +11,15 @@ ECO_SCRIPTS := eco/$(LEVEL)_eco.tcl eco/common.tcl flow/$(LEVEL)/setup.tcl $(FLO
 # of the kit and the ECO's folder in place of the level's.
 ECO_ENVIRONMENT = PLATFORM_DIR=$(abspath $(KIT_UPDATE)) FLOW_RESULTS=$(ECO_RESULTS) ECO_START=$(ECO_START)
 
+# A level's own netlist script, where it has one, replaces the common one.
+ECO_NETLIST_SCRIPT := $(firstword $(wildcard eco/$(LEVEL)_netlist.tcl) eco/netlist.tcl)
+
+# Clocks of the equivalence check
+ECO_CLOCKS = clk
+
+# The slice hands views to the level above, the top only its GDS.
+ECO_HANDOFF = $(ECO_VIEWS) $(ECO_RESULTS)/final/$(LEVEL).gds
+
 .PHONY: kit-update eco eco-start-timing eco-views eco-equivalence eco-banned eco-cases eco-signoff
 
 # ----------------------------------------------------------------------------
@@ -28,8 +37,37 @@ kit-update: $(KIT_UPDATE)/banned.txt
 
 # The same replacement on the synthesized netlist gives sign-off a reference
 # without banned cells.
-$(ECO_RESULTS)/synthesis/$(LEVEL).v: $(RESULTS)/synthesis/$(LEVEL).v $(KIT_UPDATE)/banned.txt eco/netlist.tcl eco/common.tcl
-	$(call logged,netlist,FLOW_RESULTS=$(ECO_RESULTS) KIT_UPDATE=$(KIT_UPDATE) ECO_NETLIST=$< $(LAYOUT) eco/netlist.tcl)
+$(ECO_RESULTS)/synthesis/$(LEVEL).v: $(RESULTS)/synthesis/$(LEVEL).v $(KIT_UPDATE)/banned.txt $(ECO_NETLIST_SCRIPT) eco/common.tcl
+	$(call logged,netlist,FLOW_RESULTS=$(ECO_RESULTS) KIT_UPDATE=$(KIT_UPDATE) ECO_NETLIST=$< $(LAYOUT) $(ECO_NETLIST_SCRIPT))
+
+# ----------------------------------------------------------------------------
+# Slice ECO under the top
+# ----------------------------------------------------------------------------
+
+# The top's ECO reads the timing views, abstract and layout of the slice
+# ECO, which serves all four instances. The GDS merge takes them by absolute
+# path, as in the top's own flow.
+ifeq ($(LEVEL),nle)
+SLICE_ECO       := $(BUILD_ROOT)/nle_slice_eco
+SLICE_ECO_LEF   := $(SLICE_ECO)/views/nle_slice.lef
+SLICE_ECO_GDS   := $(SLICE_ECO)/final/nle_slice.gds
+SLICE_ECO_VIEWS := $(SLICE_ECO_LEF) $(SLICE_ECO_GDS) $(foreach corner,SS TT FF,$(SLICE_ECO)/views/nle_slice.$(corner).lib)
+
+ECO_ENVIRONMENT += FLOW_SLICE_LEF=$(SLICE_ECO_LEF) FLOW_SLICE_LIB=$(SLICE_ECO)/views/nle_slice.SS.lib \
+                   FLOW_BLOCK_LEFS=$(abspath $(SLICE_ECO_LEF)) FLOW_BLOCK_GDS=$(abspath $(SLICE_ECO_GDS))
+ECO_HANDOFF      = $(ECO_RESULTS)/final/$(LEVEL).gds
+ECO_CLOCKS       = clk cfg_clk
+
+$(ECO_RESULTS)/route/$(LEVEL).odb: flow/nle/clock.tcl flow/nle/outline.tcl $(SLICE_ECO_VIEWS)
+$(ECO_RESULTS)/final/$(LEVEL).gds: $(SLICE_ECO_VIEWS)
+
+# The slice's own make decides whether its ECO is up to date.
+$(SLICE_ECO_VIEWS): slice-eco-views ;
+
+.PHONY: slice-eco-views
+slice-eco-views:
+	@$(MAKE) --no-print-directory --silent LEVEL=nle_slice eco-views
+endif
 
 # ----------------------------------------------------------------------------
 # ECO of the routed level
@@ -65,7 +103,7 @@ $(ECO_RESULTS)/views/$(LEVEL).v $(ECO_RESULTS)/views/$(LEVEL).spef $(ECO_RESULTS
 $(ECO_RESULTS)/views/$(LEVEL).%.lib: $(ECO_RESULTS)/final/$(LEVEL).odb flow/lib/timing_view.tcl $(CONSTRAINTS) constraints/$(LEVEL).views.sdc
 	$(call logged,timing_view.$*,$(ECO_ENVIRONMENT) VIEW_CORNER=$* $(LAYOUT) flow/lib/timing_view.tcl)
 
-eco-views: $(ECO_VIEWS) $(ECO_RESULTS)/final/$(LEVEL).gds
+eco-views: $(ECO_HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Checks of the ECO
@@ -76,7 +114,7 @@ eco-views: $(ECO_VIEWS) $(ECO_RESULTS)/final/$(LEVEL).gds
 # links, so the kit update is named by its real path.
 eco-equivalence: $(ECO_RESULTS)/final/$(LEVEL).odb $(KIT_UPDATE)/banned.txt
 	PLATFORM_DIR=$$(realpath $(KIT_UPDATE)) $(EQUIVALENCE) $(LEVEL) $(FILE_LIST) $(ECO_RESULTS)/final/$(LEVEL).v \
-	    $(RESULTS)/synthesis/stages $(ECO_RESULTS)/equivalence
+	    $(RESULTS)/synthesis/stages $(ECO_RESULTS)/equivalence "$(SYNTHESIS_BOXES)" "$(ECO_CLOCKS)"
 
 eco-banned: eco-cases $(ECO_RESULTS)/final/$(LEVEL).odb $(ECO_RESULTS)/synthesis/$(LEVEL).v
 	python3 tests/eco_banned.py $(ECO_RESULTS)/synthesis/$(LEVEL).v $(ECO_RESULTS)/final/$(LEVEL).v $(ECO_RESULTS)/final/$(LEVEL).def

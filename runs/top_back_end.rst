@@ -49,3 +49,20 @@ global-route overflow         0
 busiest spine cut             428 wires, 39% of M4 and M6
 cells of the top              24,620 (0.5% SLVT)
 ============================= ============================
+
+The first whole sign-off run of the top failed its drop check alone, with the
+worst point at a 64x28 error memory in both rails:
+
+.. code-block:: text
+
+   FAIL  ir  0 of 2 items passed
+     fail drop/VDD: 1.7951 % (at most 1.5), 12.6 mV at u_snapshot.g_buffer[1].u_error.u_macro
+     fail drop/VSS: 2.1273 % (at most 1.5), 14.9 mV at u_snapshot.g_buffer[1].u_error.u_macro
+
+The cells around that memory sat at about 7 mV, so the drop built up between
+the grid and the memory's M4 pins. The core's M5 straps, 5.4 um apart, cross
+the 14.6 um memory only two or three times. The memories' macro grid now has
+its own M5 straps at a 1.08 um pitch, connected to the memories' M4 pins and
+to the M6 straps. The worst drop fell to 1.12% (7.8 mV), now in the slices'
+region. The rebuilt top's hold slack at FF fell from +10.6 ps to +2.1 ps,
+and setup at SS from +66.4 ps to +59.1 ps.

@@ -1,0 +1,145 @@
+# ============================================================================
+# nle_eco.tcl : kit update ECO of the routed top
+# ============================================================================
+
+source flow/nle/setup.tcl
+source flow/nle/clock.tcl
+source eco/common.tcl
+
+set banned [eco_read_banned $kit_dir/banned.txt]
+set folder $flow_results/route
+file mkdir $folder
+
+# ----------------------------------------------------------------------------
+# Routed top under the updated views
+# ----------------------------------------------------------------------------
+
+# The slice abstract of the ECO equals the start's, so the slice master in
+# the database stays. Only the slice's timing views change, and they are
+# read here from the slice ECO.
+read_corner_liberty
+read_db $::env(ECO_START)
+read_top_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+remove_fillers
+set start_cells [llength [$block getInsts]]
+set start_banned [eco_banned_count $banned]
+
+# Every placed cell of the start is locked, so that legalization moves only
+# the cells that the ECO adds or widens. The slices, SRAMs and pins are
+# fixed already.
+set locked [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        dict set locked [$inst getName] [$inst getLocation]
+    }
+}
+set routed [eco_routed_pins]
+
+# ----------------------------------------------------------------------------
+# Replacement of banned cells
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+lassign [eco_replace_banned $banned] replaced added changed
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental
+
+set lines [list [format "%-34s %d" banned_start $start_banned]]
+foreach name [lsort [dict keys $replaced]] {
+    lappend lines [format "%-34s %d" banned_$name [dict get $replaced $name]]
+}
+lappend lines [format "%-34s %d" rebuilt_cells_added $added]
+lappend lines [format "%-34s %d" cells_changed [llength $changed]]
+lappend lines [format "%-34s %d" banned_left [eco_banned_count $banned]]
+eco_write_lines $folder/replaced.rpt $lines
+if {[eco_banned_count $banned]} {
+    error "eco: banned cells left after replacement"
+}
+
+# ----------------------------------------------------------------------------
+# Timing under the raised capacitance
+# ----------------------------------------------------------------------------
+
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/$flow_level.func.sdc
+eco_write_lines $folder/replaced_timing.rpt [eco_corner_slacks $timing_corners]
+
+# As in the top's own flow, timing alone is repaired on the routes and
+# SLVT stays out of the repair.
+global_route -start_incremental
+run_hook before_repair
+run_hook before_clocked_repair
+set_dont_use $kit_slvt
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+eco_write_lines $folder/repaired_timing.rpt [eco_corner_slacks $timing_corners]
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ----------------------------------------------------------------------------
+
+set unrouted [eco_unroute_changed $routed]
+set moved 0
+foreach {name location} $locked {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    $inst setPlacementStatus PLACED
+    if {[$inst getLocation] ne $location} { incr moved }
+}
+set rerouted [eco_unrouted_count]
+puts "eco: $rerouted nets to route, $unrouted of them unrouted here, $moved start cells moved"
+
+lassign [split $signal_layers -] bottom_layer top_layer
+for {set pass 1} {$pass <= $route_passes} {incr pass} {
+    detailed_route \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer    $top_layer \
+        -output_drc           $folder/drc.rpt
+    if {![route_faults $folder/drc.rpt]} break
+}
+
+# Extraction drops the router's patches from the database, so the database
+# is saved first.
+global_connect
+save_stage route
+extract_kit_parasitics
+
+set markers    [route_violations $folder/drc.rpt]
+set violations [route_faults $folder/drc.rpt]
+set antennas   [check_antennas -report_file $folder/antenna.rpt]
+puts "eco route: $markers router markers, [expr {$markers - $violations}] of them at notch pins, $antennas antenna violations"
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set lines [list \
+    [format "%-34s %d" cells_start $start_cells] \
+    [format "%-34s %d" cells_routed [llength [$block getInsts]]] \
+    [format "%-34s %d" start_cells_moved $moved] \
+    [format "%-34s %d" nets_rerouted $rerouted]]
+eco_write_lines $folder/eco.rpt [concat $lines [eco_corner_slacks $timing_corners]]
+report_wire_length -summary -detailed_route
+
+# The slice pins are measured against the registers of the slice ECO, whose
+# mean clock arrival rose by 3 ps.
+set slice_insertion_delay {SS 152.2 FF 90.6}
+report_clock_arrivals $folder/clock_arrivals.rpt
+report_stage route
+if {$violations || $antennas} {
+    error "eco route: $violations router violations and $antennas antenna violations left"
+}

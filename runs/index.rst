@@ -1,0 +1,34 @@
+.. ============================================================================
+.. index.rst : table of the layout and sign-off runs
+.. ============================================================================
+
+=====================
+Runs
+=====================
+
+The table below lists the runs that decided something, in order. WNS and
+hold are the worst setup slack at SS and hold slack at FF in functional
+mode, from the flow's own reports up to placement and from the sign-off
+command after routing. n/a marks a figure that the run did not give.
+
+===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
+Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC    Cell area   Record
+===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
+1     nle_slice   synthesis         -61        n/a    n/a        n/a        n/a    4,617 um2   ``slice_sizing``
+2     nle_slice   placement         -172.9     n/a    n/a        n/a        n/a    n/a         ``slice_place``
+3     nle_slice   placement         +7.2       0      n/a        n/a        n/a    n/a         ``slice_place``
+4     nle_slice   placement         +16.5      0      n/a        n/a        n/a    3,527 um2   ``slice_place``
+5     nle_slice   detailed route    +49.0      0      +12.6      0          0      n/a         ``slice_back_end``
+6     nle_slice   detailed route    +58.1      0      +12.4      0          0      n/a         ``slice_back_end``
+7     nle_slice   sign-off PASS     +44.6      0      +12.1      0          0      3,570 um2   ``nle_slice_signoff``
+8     nle         placement         +46.7      0      n/a        n/a        n/a    n/a         ``top_floorplan``
+9     nle         sign-off FAIL     +66.4      0      +10.6      0          0      2,987 um2   ``top_back_end``
+10    nle         sign-off          +59.1      0      +2.1       0          n/a    n/a         ``top_back_end``
+11    nle_slice   ECO sign-off      +41.7      0      +12.6      0          0      4,421 um2   ``nle_slice_eco``
+===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
+
+Run 1 is the 16-term slice before the term table was reordered. Run 9
+failed only its drop check (1.80% and 2.13% against 1.5%), and run 10 is the
+top with the denser M5 straps over the snapshot memories, judged for slack,
+clocks, electrical limits and drop (1.12%). The top's cell area excludes the
+slices.
