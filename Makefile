@@ -279,8 +279,9 @@ ci-early_top: ci-flow_top
 # ----------------------------------------------------------------------------
 
 # Rebuilds every level to its GDS, then judges the slice before the top,
-# whose levels check needs the slice's own run on the same GDS, and ends with
-# the project's own checks. A run that gives SIGNOFF FAIL stops it.
+# whose levels check needs the slice's own run on the same GDS, takes both
+# through the kit-update ECO and judges them again, and ends with the
+# project's own checks. A run that gives SIGNOFF FAIL stops it.
 .PHONY: signoff signoff-levels signoff-checks
 
 signoff: signoff-levels signoff-checks
@@ -290,6 +291,10 @@ signoff-levels:
 	@$(MAKE) --no-print-directory LEVEL=nle gds
 	$(SIGNOFF) run signoff/nle_slice.toml -j 8
 	$(SIGNOFF) run signoff/nle.toml -j 8
+	@$(MAKE) --no-print-directory LEVEL=nle_slice eco
+	$(SIGNOFF) run signoff/nle_slice_eco.toml -j 8 --out $(BUILD_ROOT)/nle_slice_eco/signoff
+	@$(MAKE) --no-print-directory LEVEL=nle eco
+	$(SIGNOFF) run signoff/nle_eco.toml -j 8 --out $(BUILD_ROOT)/nle_eco/signoff
 
 signoff-checks: signoff-levels
 	@$(MAKE) --no-print-directory LEVEL=nle_slice checks CHECK_STAGE=final
