@@ -95,7 +95,20 @@ slice from the ECO's folder with the updated views.
 The same replacement is applied to the synthesized netlist by
 ``netlist.tcl``, which gives sign-off a reference without banned cells.
 
-3 Make targets
+3 Top ECO
+=========
+
+The top ECO (``nle_eco.tcl``) starts from the routed top with every placed
+cell locked, puts the ECO'd slice's views in place of the signed-off slice's
+for all four instances, and replaces the top's own banned instances by the
+rules above. It then repairs timing as the top's flow does, unroutes the
+changed nets and routes them again. ``nle_netlist.tcl`` applies the same
+replacement to the top's synthesized netlist, which needs the slice's
+abstract to link. ``signoff/nle_eco.toml`` judges the result against the
+top's limits, with the updated views and a frozen table against the
+pre-ECO top.
+
+4 Make targets
 ==============
 
 The include ``eco/eco.mk`` adds the targets below. ``LEVEL`` selects the
