@@ -39,7 +39,9 @@ reason for none, and the test or run that covers it.
        most 70% of their tracks. The window leaves the alignment in two
        halves, stage 12 stands beside each slice and the error select is
        distributed (section 9.1, count corrected by S9).
-     - Top global route congestion map, with no overflow in the spine.
+     - Top global route with no overflow, and the spine congestion map
+       (``doc/images/nle_spine_congestion.png``, busiest cut 39% of the M4
+       and M6 tracks).
    * - R3
      - The LMS engine writes one group for both polarizations in each cycle,
        but the slice port took one coefficient. A buffer of 64 snapshots then

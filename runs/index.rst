@@ -26,7 +26,7 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 10    nle         sign-off          +59.1      0      +2.1       0          n/a    n/a         ``top_back_end``
 11    nle_slice   ECO PASS          +41.7      0      +12.6      0          0      4,421 um2   ``nle_slice_eco``
 12    nle         sign-off PASS     +59.1      0      +2.1       0          0      3,005 um2   ``nle_signoff``
-13    nle         ECO sign-off      +43.3      0      +5.0       0          0      3,492 um2   ``nle_eco``
+13    nle         ECO PASS          +43.3      0      +5.0       0          0      3,492 um2   ``nle_eco``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
