@@ -57,7 +57,7 @@ set eco_rebuilds {
 }
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------------
 
 proc eco_read_banned {file} {
