@@ -107,3 +107,9 @@ min    = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 14
+
+# Outline, frozen with the RTL: the L's bounding box around four slices at
+# 46%, channels of 10 um and the spine (84,756 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 84760

@@ -40,3 +40,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline, frozen with the RTL: the rectangle that 46% starting utilization
+# gives (7,709 um2 of core, 7,902 um2 of die)
+[[goal]]
+figure = "die_area_um2"
+max    = 7905
