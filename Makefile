@@ -67,7 +67,7 @@ else
 SLICE_LEF       := $(SLICE_RESULTS)/views/nle_slice.lef
 SLICE_LIB       := $(SLICE_RESULTS)/views/nle_slice.SS.lib
 endif
-LEVEL_VIEWS     := $(SLICE_LEF) $(if $(SLICE_LIB),$(foreach corner,SS TT FF,$(SLICE_RESULTS)/views/nle_slice.$(corner).lib))
+LEVEL_VIEWS     := $(SLICE_LEF) $(if $(SLICE_LIB),$(foreach corner,SS TT FF,$(addprefix $(SLICE_RESULTS)/views/nle_slice.$(corner),.lib .insertion)))
 
 export FLOW_SLICE_LEF := $(SLICE_LEF)
 export FLOW_SLICE_LIB := $(SLICE_LIB)
@@ -184,6 +184,9 @@ $(RESULTS)/views/$(LEVEL).v $(RESULTS)/views/$(LEVEL).spef $(RESULTS)/views/$(LE
 
 $(RESULTS)/views/$(LEVEL).%.lib: $(RESULTS)/final/$(LEVEL).odb flow/lib/timing_view.tcl $(CONSTRAINTS) constraints/$(LEVEL).views.sdc
 	$(call logged,timing_view.$*,VIEW_CORNER=$* $(LAYOUT) flow/lib/timing_view.tcl)
+
+# The timing view session also writes the level's clock insertion delay.
+$(RESULTS)/views/$(LEVEL).%.insertion: $(RESULTS)/views/$(LEVEL).%.lib ;
 
 views: $(VIEW_FILES) $(RESULTS)/final/$(LEVEL).gds
 

@@ -51,7 +51,7 @@ ifeq ($(LEVEL),nle)
 SLICE_ECO       := $(BUILD_ROOT)/nle_slice_eco
 SLICE_ECO_LEF   := $(SLICE_ECO)/views/nle_slice.lef
 SLICE_ECO_GDS   := $(SLICE_ECO)/final/nle_slice.gds
-SLICE_ECO_VIEWS := $(SLICE_ECO_LEF) $(SLICE_ECO_GDS) $(foreach corner,SS TT FF,$(SLICE_ECO)/views/nle_slice.$(corner).lib)
+SLICE_ECO_VIEWS := $(SLICE_ECO_LEF) $(SLICE_ECO_GDS) $(foreach corner,SS TT FF,$(addprefix $(SLICE_ECO)/views/nle_slice.$(corner),.lib .insertion))
 
 ECO_ENVIRONMENT += FLOW_SLICE_LEF=$(SLICE_ECO_LEF) FLOW_SLICE_LIB=$(SLICE_ECO)/views/nle_slice.SS.lib \
                    FLOW_BLOCK_LEFS=$(abspath $(SLICE_ECO_LEF)) FLOW_BLOCK_GDS=$(abspath $(SLICE_ECO_GDS))
@@ -102,6 +102,8 @@ $(ECO_RESULTS)/views/$(LEVEL).v $(ECO_RESULTS)/views/$(LEVEL).spef $(ECO_RESULTS
 
 $(ECO_RESULTS)/views/$(LEVEL).%.lib: $(ECO_RESULTS)/final/$(LEVEL).odb flow/lib/timing_view.tcl $(CONSTRAINTS) constraints/$(LEVEL).views.sdc
 	$(call logged,timing_view.$*,$(ECO_ENVIRONMENT) VIEW_CORNER=$* $(LAYOUT) flow/lib/timing_view.tcl)
+
+$(ECO_RESULTS)/views/$(LEVEL).%.insertion: $(ECO_RESULTS)/views/$(LEVEL).%.lib ;
 
 eco-views: $(ECO_HANDOFF)
 

@@ -135,9 +135,6 @@ set lines [list \
 eco_write_lines $folder/eco.rpt [concat $lines [eco_corner_slacks $timing_corners]]
 report_wire_length -summary -detailed_route
 
-# The slice pins are measured against the registers of the slice ECO, whose
-# mean clock arrival rose by 3 ps.
-set slice_insertion_delay {SS 152.2 FF 90.6}
 report_clock_arrivals $folder/clock_arrivals.rpt
 report_stage route
 if {$violations || $antennas} {

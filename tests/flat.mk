@@ -8,12 +8,18 @@ FLAT_SLICE   ?= $(BUILD_ROOT)/nle_slice
 FLAT_RESULTS ?= $(BUILD_ROOT)/flat
 FLAT_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
 FLAT_RC      ?= $(PLATFORM_DIR)/setRC.tcl
+FLAT_KIT     ?= $(PLATFORM_DIR)
 FLAT_MODES   := func shift
-FLAT_CORNERS := SS FF
+FLAT_CORNERS := SS TT FF
 FLAT_VIEWS   := flat model
 FLAT_SCRIPT  := tests/flat_timing.tcl
 
-.PHONY: check-flat-timing flat-timing-self-test
+# Largest difference between the mean clock arrivals at the slices' and the
+# top's registers, at SS and at FF (ps)
+BALANCE_TOLERANCE ?= 10
+BALANCE_SCRIPT    := tests/clock_arrivals.tcl
+
+.PHONY: check-flat-timing flat-timing-self-test check-clock-balance clock-balance-self-test check-flat-timing-eco
 
 # ----------------------------------------------------------------------------
 # Steps
@@ -25,13 +31,13 @@ FLAT_SCRIPT  := tests/flat_timing.tcl
 define flat_step
 	@mkdir -p $(dir $(3))
 	@echo "flat: $(1)"
-	@$(2) $(LAYOUT) $(FLAT_SCRIPT) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	@PLATFORM_DIR=$(FLAT_KIT) $(2) $(LAYOUT) $(FLAT_SCRIPT) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
 # A session for one mode and corner, with the slices flat (view flat) or as
 # the slice's timing models (view model). Arguments: corner, view, folder,
 # SDC and slice SPEF.
-flat_session = FLAT_STEP=time FLAT_CORNER=$(1) FLAT_VIEW=$(2) FLAT_FOLDER=$(3) FLAT_SDC=$(4) FLAT_SLICE_SPEF=$(5) \
+flat_session = PLATFORM_DIR=$(FLAT_KIT) FLAT_STEP=time FLAT_CORNER=$(1) FLAT_VIEW=$(2) FLAT_FOLDER=$(3) FLAT_SDC=$(4) FLAT_SLICE_SPEF=$(5) \
                FLAT_TOP_NETLIST=$(FLAT_TOP)/nle.v FLAT_TOP_SPEF=$(FLAT_RESULTS)/parasitics/nle.$(1).spef \
                FLAT_SLICE_NETLIST=$(FLAT_SLICE)/final/nle_slice.v FLAT_SLICE_LIB=$(FLAT_SLICE)/views/nle_slice.$(1).lib
 
@@ -68,7 +74,7 @@ FLAT_FIGURES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(
 # Table and verdict
 # ----------------------------------------------------------------------------
 
-check-flat-timing: $(FLAT_FIGURES) flat-timing-self-test
+check-flat-timing: $(FLAT_FIGURES) flat-timing-self-test check-clock-balance
 	@rm -f $(FLAT_RESULTS)/table.txt
 	@$(call flat_table,$(FLAT_RESULTS),$(FLAT_MODES),$(FLAT_CORNERS)) $(LAYOUT) $(FLAT_SCRIPT) > $(FLAT_RESULTS)/table.log 2>&1; \
 	    status=$$?; cat $(FLAT_RESULTS)/table.txt || tail -20 $(FLAT_RESULTS)/table.log; exit $$status
@@ -109,3 +115,54 @@ flat-timing-self-test: $(FLAT_RESULTS)/func/SS/model.txt $(FLAT_RESULTS)/parasit
 	@grep -q "^FAIL  func SS setup .*figures missing" $(FLAT_TEST)/missing/table.txt \
 	    || { echo "self-test: missing figures failed for another reason"; tail -20 $(FLAT_TEST)/missing/table.log; exit 1; }
 	@echo "      missing figures: failed as they must"
+
+# ----------------------------------------------------------------------------
+# Clock arrivals by register group
+# ----------------------------------------------------------------------------
+
+# The flat run gives the slices' registers in place, the top's own run the
+# slice pins against the slice's timing views, and the slice's own run its
+# registers as it was built.
+arrival_session = ARRIVAL_CORNER=$(1) ARRIVAL_VIEW=$(2) ARRIVAL_OUTPUT=$(3) \
+                  ARRIVAL_SDC=constraints/$(if $(filter slice,$(2)),nle_slice,nle).func.sdc \
+                  ARRIVAL_TOP_NETLIST=$(FLAT_TOP)/nle.v ARRIVAL_TOP_SPEF=$(FLAT_RESULTS)/parasitics/nle.$(1).spef \
+                  ARRIVAL_SLICE_NETLIST=$(FLAT_SLICE)/final/nle_slice.v \
+                  ARRIVAL_SLICE_SPEF=$(FLAT_RESULTS)/parasitics/nle_slice.$(1).spef \
+                  ARRIVAL_SLICE_LIB=$(FLAT_SLICE)/views/nle_slice.$(1).lib
+
+define clock_arrivals
+$(FLAT_RESULTS)/arrivals/$(2).$(1).txt: $(FLAT_RESULTS)/parasitics/nle.$(1).spef $(FLAT_RESULTS)/parasitics/nle_slice.$(1).spef
+	@mkdir -p $$(@D)
+	@echo "flat: arrivals $(2) $(1)"
+	@PLATFORM_DIR=$(FLAT_KIT) $$(call arrival_session,$(1),$(2),$$@) $(LAYOUT) $(BALANCE_SCRIPT) > $$(basename $$@).log 2>&1 \
+	    || { tail -20 $$(basename $$@).log; exit 1; }
+endef
+
+$(foreach corner,$(FLAT_CORNERS),$(foreach view,flat model slice,$(eval $(call clock_arrivals,$(corner),$(view)))))
+
+ARRIVAL_FIGURES := $(foreach corner,$(FLAT_CORNERS),$(foreach view,flat model slice,$(FLAT_RESULTS)/arrivals/$(view).$(corner).txt))
+
+check-clock-balance: $(ARRIVAL_FIGURES) clock-balance-self-test
+	@ARRIVAL_STEP=table ARRIVAL_FOLDER=$(FLAT_RESULTS)/arrivals ARRIVAL_CORNERS="$(FLAT_CORNERS)" \
+	    ARRIVAL_TOLERANCE=$(BALANCE_TOLERANCE) tclsh $(BALANCE_SCRIPT)
+
+# A tolerance of 0.1 ps must fail at some corner.
+clock-balance-self-test: $(ARRIVAL_FIGURES)
+	@! ARRIVAL_STEP=table ARRIVAL_FOLDER=$(FLAT_RESULTS)/arrivals ARRIVAL_CORNERS="$(FLAT_CORNERS)" \
+	    ARRIVAL_TOLERANCE=0.1 tclsh $(BALANCE_SCRIPT) > $(FLAT_RESULTS)/arrivals/self_test.log 2>&1 \
+	    || { echo "self-test: a tolerance of 0.1 ps passed"; exit 1; }
+	@grep -q "^FAIL  balance" $(FLAT_RESULTS)/arrivals/self_test.log \
+	    || { echo "self-test: a tolerance of 0.1 ps failed for another reason"; tail -20 $(FLAT_RESULTS)/arrivals/self_test.log; exit 1; }
+	@echo "flat: self-test of the balance table failed as it must"
+
+# ----------------------------------------------------------------------------
+# The ECO'd slice in the ECO'd top
+# ----------------------------------------------------------------------------
+
+# The same checks on the ECO's databases, with the updated kit's Liberty and
+# extraction rules
+check-flat-timing-eco:
+	@$(MAKE) --no-print-directory LEVEL=nle check-flat-timing \
+	    FLAT_TOP=$(BUILD_ROOT)/nle_eco/final FLAT_SLICE=$(BUILD_ROOT)/nle_slice_eco FLAT_RESULTS=$(BUILD_ROOT)/flat_eco \
+	    FLAT_KIT=$(abspath $(BUILD_ROOT)/kit_update) FLAT_RULES=$(BUILD_ROOT)/kit_update/rcx_patterns.rules \
+	    FLAT_RC=$(BUILD_ROOT)/kit_update/setRC.tcl

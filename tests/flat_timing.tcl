@@ -119,7 +119,7 @@ if {$step eq "time"} {
 
     report_checks -path_delay max -group_path_count 10 -format end > $folder/$view.setup.rpt
     report_checks -path_delay max -group_path_count 1 -fields {slew cap} -digits 1 >> $folder/$view.setup.rpt
-    report_checks -path_delay min -group_path_count 10 -format end > $folder/$view.hold.rpt
+    report_checks -path_delay min -group_path_count 20 -format end > $folder/$view.hold.rpt
     report_checks -path_delay min -group_path_count 1 -fields {slew cap} -digits 1 >> $folder/$view.hold.rpt
 
     # Paths that enter or leave a slice

@@ -17,3 +17,13 @@ extract_kit_parasitics
 
 file mkdir $flow_results/views
 write_timing_model -library_name ${flow_level}_$corner $flow_results/views/$flow_level.$corner.lib
+
+# Mean register clock arrival from the clk port, which the level above
+# takes as the level's insertion delay when it balances its own tree. The
+# port gets the slew that the top's clock branch gives the slice pins,
+# because a sharp edge makes the first stage of the tree 7 ps faster at SS.
+set clock_pin_slew {SS 16 TT 13 FF 10}
+set_input_transition [dict get $clock_pin_slew $corner] [get_ports clk]
+set channel [open $flow_results/views/$flow_level.$corner.insertion w]
+puts $channel [format %.1f [mean_clock_arrival clk]]
+close $channel

@@ -73,6 +73,57 @@ proc mean_pin_arrival {pins corner} {
     expr {$sum / [llength $pins]}
 }
 
+# Lead of the slice pins on the mean register arrival, less the slice's
+# insertion delay, at each timing corner (ps)
+proc slice_lead_errors {slice_pins} {
+    global timing_corners slice_insertion_delay
+    set errors {}
+    foreach corner $timing_corners {
+        set lead [expr {[mean_clock_arrival clk $corner] - [mean_pin_arrival $slice_pins $corner]}]
+        dict set errors $corner [expr {$lead - [dict get $slice_insertion_delay $corner]}]
+    }
+    return $errors
+}
+
+proc worst_lead_error {errors} {
+    tcl::mathfunc::max {*}[lmap error [dict values $errors] { expr {abs($error)} }]
+}
+
+# Swaps each buffer of the delay chain to the other threshold voltage, which
+# keeps its footprint and wires, where that lowers the worse lead error
+proc trim_delay_chain {slice_pins} {
+    set errors [slice_lead_errors $slice_pins]
+    set chain [get_cells -quiet clock_delay*]
+    unset_dont_touch $chain
+    foreach cell $chain {
+        set current [get_property $cell ref_name]
+        set other [string map {_75t_L _75t_R _75t_R _75t_L} $current]
+        replace_cell $cell $other
+        set trial [slice_lead_errors $slice_pins]
+        if {[worst_lead_error $trial] < [worst_lead_error $errors] - 0.1} {
+            set errors $trial
+        } else {
+            replace_cell $cell $current
+        }
+    }
+    set_dont_touch $chain
+    return $errors
+}
+
+# Takes a buffer out and joins its loads to its input net again
+proc remove_delay_buffer {name} {
+    set buffer [[ord::get_db_block] findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
 # Arrivals at the slice and SRAM clock pins against the mean arrival at the
 # top's registers, corner by corner. A slice pin is right when it leads
 # that mean by the slice's insertion delay.

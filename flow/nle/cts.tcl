@@ -62,14 +62,14 @@ set register_root [[lindex [$clk_net getITerms] 0] getInst]
 # by exactly the slice's insertion delay. The tree builder balances the
 # four pins of the branch among themselves only.
 lassign [pin_center [$block findBTerm clk]] port_x port_y
-set slice_root [make_clock_buffer clock_slice_root $clock_root_buffer $clk_net clk_slices $port_x [expr {$port_y + 1.0}]]
+set slice_root [make_clock_buffer clock_slice_root $clock_branch_root $clk_net clk_slices $port_x [expr {$port_y + 1.0}]]
 foreach slice $slices {
     [$slice findITerm clk] connect [$block findNet clk_slices]
 }
 clock_tree_synthesis \
     -clk_nets clk_slices \
-    -buf_list $clock_buffers \
-    -root_buf $clock_root_buffer \
+    -buf_list $clock_branch_buffers \
+    -root_buf $clock_branch_root \
     -max_skew $clock_branch_skew
 
 # ----------------------------------------------------------------------------
@@ -92,31 +92,68 @@ foreach sram $srams {
 # Register tree later than the slice branch
 # ----------------------------------------------------------------------------
 
-# Buffers go in ahead of the register tree's root, or of the slice branch
-# if the registers come too late, until the mean register arrival at SS
-# lies the slice's insertion delay after the mean arrival at the slice pins.
+# Delay buffers go in ahead of the register tree's root, or of the slice
+# branch if the registers come too late, one at a time while the worse of
+# the SS and FF errors falls. The error at a corner is the slice pins' lead
+# on the mean register arrival less the slice's insertion delay.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set slice_pins [lmap slice $slices { get_pins [$slice getName]/clk }]
-set wanted [dict get $slice_insertion_delay SS]
-set lead [expr {[mean_clock_arrival clk SS] - [mean_pin_arrival $slice_pins SS]}]
-set direction [expr {$lead < $wanted ? 1 : -1}]
-set later [expr {$direction > 0 ? $register_root : $slice_root}]
+set errors [slice_lead_errors $slice_pins]
+set mean_error [expr {[tcl::mathop::+ {*}[dict values $errors]] / [dict size $errors]}]
+set later [expr {$mean_error > 0 ? $slice_root : $register_root}]
 set added 0
-while {$direction * ($wanted - $lead) > $clock_lead_tolerance} {
-    if {[incr added] > 40} {
-        error "clock: the slice pins lead by [format %.1f $lead] ps after 40 buffers, wanted $wanted"
-    }
-    insert_buffer \
+while {$added < 40} {
+    set buffer [insert_buffer \
         -buffer_cell $clock_delay_buffer \
         -load_pins [get_pins [$later getName]/A] \
         -buffer_name clock_delay \
         -net_name clock_delay \
-        -location [list $port_x [expr {$port_y + 1.0}]]
+        -location [list $port_x [expr {$port_y + 1.0}]]]
     estimate_parasitics -placement
-    set lead [expr {[mean_clock_arrival clk SS] - [mean_pin_arrival $slice_pins SS]}]
+    set trial [slice_lead_errors $slice_pins]
+    if {[worst_lead_error $trial] >= [worst_lead_error $errors]} {
+        remove_delay_buffer [get_full_name $buffer]
+        estimate_parasitics -placement
+        break
+    }
+    set errors $trial
+    incr added
 }
-puts [format "clock: %d delay buffers, slice pins lead the registers by %.1f ps at SS" $added $lead]
+# The chain's buffers are then swapped one at a time among sizes and
+# threshold voltages while the worse error falls. A regular threshold
+# voltage buffer slows more at SS than a low one, so a swap trades the SS
+# error against the FF error, which the buffer count alone cannot.
+set chain [get_cells -quiet clock_delay*]
+for {set pass 0} {$pass < 3} {incr pass} {
+    set improved 0
+    foreach cell $chain {
+        set current [get_property $cell ref_name]
+        foreach master $clock_delay_masters {
+            if {$master eq $current} continue
+            replace_cell $cell $master
+            estimate_parasitics -placement
+            set trial [slice_lead_errors $slice_pins]
+            if {[worst_lead_error $trial] < [worst_lead_error $errors] - 0.1} {
+                set errors $trial
+                set current $master
+                set improved 1
+            } else {
+                replace_cell $cell $current
+            }
+        }
+    }
+    if {!$improved} break
+}
+estimate_parasitics -placement
+puts "clock: delay chain [lmap cell $chain { get_property $cell ref_name }]"
+
+puts [format "clock: %d delay buffers ahead of %s, lead errors %s ps" $added \
+    [expr {$mean_error > 0 ? "the slice branch" : "the register tree"}] \
+    [join [dict values [dict map {corner error} $errors { format "%s %+.1f" $corner $error }]] ", "]]
+if {[worst_lead_error $errors] > $clock_lead_tolerance} {
+    puts "clock: warning, a lead error exceeds the tolerance of $clock_lead_tolerance ps"
+}
 
 set_dont_touch [get_cells {clock_* clkbuf_*clk_slices}]
 

@@ -10,6 +10,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $flow_results/final
 
 # ----------------------------------------------------------------------------
+# Clock balance on the routed wires
+# ----------------------------------------------------------------------------
+
+# The tree stage balances the slice pins against the registers on estimated
+# wires, and the routed wires move the balance by up to 5 ps. A buffer of
+# the delay chain keeps its footprint and wires in the other threshold
+# voltage, so the balance is trimmed here on the route stage's parasitics.
+# The ECO keeps the chain as routed.
+if {[info exists ::env(ECO_START)]} {
+    puts "finish: delay chain kept as routed"
+} else {
+    read_spef $flow_results/route/$flow_level.spef
+    set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == nle_slice"] -filter "name == clk"]
+    set errors [trim_delay_chain $slice_pins]
+    puts "finish: delay chain [lmap cell [get_cells clock_delay*] { get_property $cell ref_name }]"
+    puts "finish: lead errors [join [dict values [dict map {corner error} $errors { format "%s %+.1f" $corner $error }]] ", "] ps"
+}
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 

@@ -47,6 +47,7 @@ save_stage route
 # Extraction drops the router's patches from the database, so it comes
 # after the database is saved.
 extract_kit_parasitics
+write_spef $flow_results/route/$flow_level.spef
 report_wire_length -summary -detailed_route
 report_clock_arrivals $flow_results/route/clock_arrivals.rpt
 report_checks -path_delay max -scenes SS -group_path_count 1 -format end > $flow_results/route/groups.rpt

@@ -41,20 +41,39 @@ set scan_avoid_last {*_sync.stage1*}
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set clock_root_buffer  BUFx16f_ASAP7_75t_R
-set clock_delay_buffer BUFx4_ASAP7_75t_R
+# The top's trees use the slice's low threshold voltage buffers, so that
+# both trees scale alike from SS to FF. With regular threshold buffers the
+# top's registers came 35 ps after the slices' at SS and 4 ps at FF.
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+
+# The slice branch crosses the L on long wires, whose delay does not scale
+# from SS to FF. Its buffers are of regular threshold voltage, which scales
+# more, so that the branch and the register tree keep one lead at both
+# corners.
+set clock_branch_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_branch_root    BUFx16f_ASAP7_75t_R
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_wire_layer   M5
-set clock_max_skew     30
+set clock_max_skew     20
 set clock_branch_skew  10
 set scan_enable_buffer BUFx12f_ASAP7_75t_R
 
 # Mean arrival at the slice's registers from its clk pin at each corner
-# (ps), as the routed slice's clock report gives it. The slice pins must
-# lead the top's registers by this much. The branch is set at SS within the
-# tolerance, and these figures follow the slice whenever it is routed again.
-set slice_insertion_delay {SS 149.3 FF 89.0}
-set clock_lead_tolerance  10
+# (ps), written by the slice's timing view step with the pin driven without
+# a cell, as the top's branch drives it. The slice pins must lead the top's
+# registers by this much, within the tolerance, at SS and at FF.
+set slice_insertion_delay {}
+if {$slice_lib ne ""} {
+    foreach corner {SS TT FF} {
+        set channel [open [string map [list .SS.lib .$corner.insertion] $slice_lib]]
+        dict set slice_insertion_delay $corner [string trim [read $channel]]
+        close $channel
+    }
+}
+set clock_lead_tolerance 10
+
 
 # ----------------------------------------------------------------------------
 # Timing repair
