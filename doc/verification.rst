@@ -15,7 +15,9 @@ every output in every cycle with the reference model ``nle_model``. The
 model is written from the specification alone: it keeps its own copy of the
 kernel term table and takes only ``NLE_TERMS`` from the package. The bench
 reads no internal signal of the design and writes no file. The slice is
-tested where it stands, inside the top.
+tested where it stands, inside the top. The checkers of section 1.1 are
+bound to modules inside the design, so they run only in
+``check-assertions`` (section 2).
 
 The runs are listed in the table below. Each is one plusargs entry of
 ``designs/nle.json``.
@@ -92,26 +94,69 @@ set while events continue through the clear.
 
 Three mutants of the sign-off command's draw survive, and no stimulus at the
 ports can show them. They stay listed by the check, and the bars of 26 of 30
-and 14 of 20 are met at both levels.
+and 14 of 20 are met at both levels. Each argument below rests on
+assertions of a checker that is bound into the module (``tb/*_check.sv``).
+Every assertion passes in every bench run of the design and has been seen
+to fail on the deliberate bug of a case in ``tests/cases/``, which
+``check-assertions`` repeats.
 
 The clock gate of the LMS engine is open at the start of a buffer, while the
 engine works and during the core reset. A mutant that holds it open gives the
-engine clock edges while it is idle. The engine's place in a buffer is back
-at its start value when it stops, and every update is formed from the
-buffer, the coefficient and the step of its own cycle, so the extra edges
-change only power (top, ``rtl/nle_lms.sv``).
-
-The top holds ``win_valid`` low while the core is in reset, and the shortest
-legal reset holds the slice's ``rst`` for more than 20 ``clk`` cycles. A
-slice output valid pipeline that loses its reset is therefore filled with
-zeros from its input within 8 cycles, before the reset ends. Only a shorter
-reset could show it (slice, ``rtl/nle_slice_output.sv``).
+engine clock edges while it is idle, and these are the only edges that it
+adds (``nle_lms_check.gate_closed_when_idle``, which fails on the mutant
+itself in case ``assertion_lms_gate`` while the bench still passes). The
+engine's place in a buffer is back at its start value when it stops, and an
+idle edge leaves it there (``nle_lms_check.stopped_at_start``, case
+``assertion_lms_stop``). Every update is formed from the buffer, the
+coefficient and the step of its own pass, because each of its seven stages
+is clocked in that pass (``nle_lms_check.update_in_own_pass``, case
+``assertion_lms_last_stage``). The extra edges therefore change only power
+(top, ``rtl/nle_lms.sv``).
 
 The sample delay memory is read at a fixed distance behind its write
-address, so every sample leaves exactly L + 7 cycles after it was written,
-whatever the start address. A different start address after reset changes
-only which stale places are read in the first 247 cycles, while the delayed
-sample valid is low (slice, ``rtl/nle_sample_delay.sv``).
+address. Each word is read 2 * floor(L / 2) + 3 cycles after its write, and
+the fine alignment adds four cycles for an even L and five for an odd one,
+so every sample leaves exactly L + 7 cycles after it entered, whatever the
+start address (``nle_sample_delay_check.read_distance``, case
+``assertion_delay_older``). Within that distance after a reset, at most 243
+cycles, only places that have not been written since the reset are read
+(``nle_sample_delay_check.early_read_stale``, case
+``assertion_delay_newer``). A different start address changes only which of
+these stale places are read. Their samples leave while the delayed sample
+valid is low, which the bench checks at ``eq_out`` in every cycle (slice,
+``rtl/nle_sample_delay.sv``).
+
+The top holds ``win_valid`` low while the slice is in reset
+(``nle_slice_output_check.window_low_in_reset``, case
+``assertion_output_window``), and the shortest legal reset holds the
+slice's ``rst`` for more than 20 ``clk`` cycles
+(``nle_slice_output_check.reset_length``, case ``assertion_output_reset``).
+A slice output valid pipeline that loses its reset is therefore filled with
+zeros from its input within 8 cycles, before the reset ends
+(``nle_slice_output_check.valid_clear_in_reset``, case
+``assertion_output_valid``). Only a shorter reset could show it (slice,
+``rtl/nle_slice_output.sv``).
+
+The cases are listed in the table below. Each is a patch that
+``check-assertions`` applies to a copy of the RTL and the bench.
+
+============================ ==============================================
+Case                         Deliberate bug
+============================ ==============================================
+``assertion_lms_gate``       the surviving mutant, gate enable held high
+``assertion_lms_stop``       the engine stops one group early
+``assertion_lms_last_stage`` ``busy`` without the last stage
+``assertion_delay_older``    read address one word further back
+``assertion_delay_newer``    read address one word nearer its write
+``assertion_output_window``  window valid without its reset
+``assertion_output_reset``   bench resets of 12 ns
+``assertion_output_valid``   output valid stages held during the reset
+============================ ==============================================
+
+The checkers are not part of the sign-off bench, which must not reach inside
+the design, so they do not count in its mutant check. In its runs of the
+current draw, 30 of 30 and 19 of 20 mutants are caught at the top and 30 of
+30 and 18 of 20 at the slice, and the three mutants above survive.
 
 2 Own checks
 ============
@@ -133,6 +178,12 @@ Target                Check
                       ``cfg_req_ready`` and ``cfg_rsp_valid`` are known from
                       the third edge after the reset is asserted, with and
                       without traffic.
+``check-assertions``  Runs every bench run with the checkers of section 1.1
+                      bound into the design, then one run of each
+                      ``tests/cases/assertion_*.patch`` on a copy of the
+                      RTL. The runs of the design must pass, and each
+                      patched run must fail with the message of the
+                      assertion that its header names.
 ``check-targets``     SLVT share of cells, cells per level against the
                       estimates and the slice's starting utilization.
 ``check-floorplan``   Outline, notch share, channels between slices, pin

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan, four-state and target checks of each level
+# checks.mk : scan, four-state, assertion and target checks
 # ============================================================================
 
 CHECK_STAGE    ?= place
@@ -9,9 +9,9 @@ SIMULATE_BENCH ?= tools/simulate.sh
 
 export SIMULATE
 
-.PHONY: checks check-scan check-four-state check-four-state-netlist check-targets check-slice-stage
+.PHONY: checks check-scan check-four-state check-four-state-netlist check-assertions check-targets check-slice-stage
 
-checks: check-scan check-four-state check-four-state-netlist check-targets
+checks: check-scan check-four-state check-four-state-netlist check-assertions check-targets
 
 # ----------------------------------------------------------------------------
 # Databases and netlists of a level
@@ -69,6 +69,19 @@ check-four-state: $(CELL_MODELS)
 
 check-four-state-netlist: $(LEVEL_INPUTS) $(CELL_MODELS)
 	$(FOUR_STATE) $(addprefix --netlist ,$(LEVEL_NETLISTS)) --folder $(CHECK_LEVEL)/four_state
+
+# ----------------------------------------------------------------------------
+# Bound checkers
+# ----------------------------------------------------------------------------
+
+# The checkers read registers inside the design, which the sign-off bench
+# must not do, so they run here alone.
+BOUND_CHECKERS := tb/nle_lms_check.sv tb/nle_sample_delay_check.sv tb/nle_slice_output_check.sv
+
+check-assertions: $(CELL_MODELS)
+	python3 tests/assertions.py --rtl rtl/nle.f --models rtl/models.f --design designs/nle.json \
+	    $(addprefix --checker ,$(BOUND_CHECKERS)) --cells $(CELL_MODELS) --simulator $(SIMULATE_BENCH) \
+	    $(addprefix --patch ,$(wildcard tests/cases/assertion_*.patch)) --folder $(CHECKS)/rtl/assertions
 
 # ----------------------------------------------------------------------------
 # Targets
