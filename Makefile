@@ -41,7 +41,7 @@ include tools/tools.mk
 export FLOW_HOOKS := $(LAYOUT_HOOKS)
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE synthesis floorplan scan place cts global_route route finish views gds congestion picture early-def check-floorplan equivalence clean-level
+.PHONY: all FORCE synthesis floorplan scan place cts global_route route finish views gds congestion notch-pin picture early-def check-floorplan equivalence clean-level
 
 all: place
 
@@ -174,6 +174,13 @@ $(RESULTS)/global_route/$(LEVEL).congestion.png: $(RESULTS)/global_route/$(LEVEL
 	$(call logged,congestion,$(STREAM) $(LEVEL_FLOW)/congestion.py)
 
 congestion: $(RESULTS)/global_route/$(LEVEL).congestion.png
+
+# A close view of a routed soft-symbol pin on the notch, with the router's
+# markers at its end
+$(RESULTS)/route/$(LEVEL).notch_pin.png: $(RESULTS)/route/$(LEVEL).odb $(LEVEL_FLOW)/notch_pin.py
+	$(call logged,notch_pin,$(STREAM) $(LEVEL_FLOW)/notch_pin.py)
+
+notch-pin: $(RESULTS)/route/$(LEVEL).notch_pin.png
 
 # The abstract, netlist, parasitics and SDC come from one session, and the
 # timing view of each corner from a session of its own.

@@ -27,10 +27,13 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 11    nle_slice   ECO PASS          +41.7      0      +12.6      0          0      4,421 um2   ``nle_slice_eco``
 12    nle         sign-off PASS     +59.1      0      +2.1       0          0      3,005 um2   ``nle_signoff``
 13    nle         ECO PASS          +43.3      0      +5.0       0          0      3,492 um2   ``nle_eco``
+14    nle         detailed route    +47.7      0      +3.0       0          0      n/a         ``top_notch_pins``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
 failed only its drop check (1.80% and 2.13% against 1.5%), and run 10 is the
 top with the denser M5 straps over the snapshot memories, judged for slack,
 clocks, electrical limits and drop (1.12%). The top's cell area excludes the
-slices.
+slices. Run 14 is the top routed again with the narrower rule for the
+router's markers at the notch pins. Its figures are the route stage's own,
+and its DRC count leaves out those 134 markers.

@@ -91,23 +91,66 @@ set hold_margin    10
 set route_adjustment 0.10
 set route_passes     3
 
-# Markers of the router's report, less those of pins against the notch. The
-# router takes the area cut out of the die for an obstruction, so every pin
-# on the notch's inner edges touches it and is marked. The requirements put
-# the soft symbols on those edges, and the sign-off checker does not mark
-# them.
+# Markers of the router's report, less those at the ends of the pins on the
+# notch's inner edges. The router takes the area cut out of the die for wide
+# metal of another net and marks a short and an end-of-line spacing at each
+# such pin end, where nothing is drawn beyond the edge. Only those two types,
+# between the pin's own net and that obstruction, on the pin's layer and on
+# the edge within a pitch of the pin, are passed by. A marker that cannot be
+# read counts as a fault.
 proc route_faults {report} {
+    set block [ord::get_db_block]
+    set dbu   [expr {double([$block getDbUnitsPerMicron])}]
     lassign [inner_corner] corner_x corner_y
-    set pattern {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)}
+
+    # Pin ends on the notch edges, by net and layer
+    set ends [dict create]
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                set reach [expr {[$layer getPitch] / $dbu}]
+                lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                    expr {$value / $dbu}
+                }] x0 y0 x1 y1
+                set key [list [[$bterm getNet] getName] [$layer getName]]
+                if {abs($x1 - $corner_x) < 0.0005 && $y1 <= $corner_y} {
+                    dict lappend ends $key [list x $x1 [expr {$y0 - $reach}] [expr {$y1 + $reach}]]
+                } elseif {abs($y0 - $corner_y) < 0.0005 && $x0 >= $corner_x} {
+                    dict lappend ends $key [list y $y0 [expr {$x0 - $reach}] [expr {$x1 + $reach}]]
+                }
+            }
+        }
+    }
+
     set file [open $report]
     set text [read $file]
     close $file
-    set faults 0
-    foreach {- sources x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
-        set on_west  [expr {abs($x0 - $corner_x) < 0.01 && abs($x1 - $corner_x) < 0.01 && $y1 <= $corner_y}]
-        set on_north [expr {abs($y0 - $corner_y) < 0.01 && abs($y1 - $corner_y) < 0.01 && $x0 >= $corner_x}]
-        if {[string match *obstruction:* $sources] && ($on_west || $on_north)} continue
-        incr faults
+    set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)}
+    set markers [regexp -all -inline $pattern $text]
+    set faults [expr {[route_violations $report] - [llength $markers] / 8}]
+    foreach {- type sources x0 y0 x1 y1 layer} $markers {
+        set at_pin 0
+        if {$type in {Short Lef58SpacingEndOfLine}
+                && [regexp {^net:(\S+) obstruction:$} [string trim $sources] -> net]
+                && [dict exists $ends [list $net $layer]]} {
+            foreach end [dict get $ends [list $net $layer]] {
+                lassign $end axis edge from to
+                if {$axis eq "x"} {
+                    set across [list $x0 $x1]; set along [list $y0 $y1]
+                } else {
+                    set across [list $y0 $y1]; set along [list $x0 $x1]
+                }
+                if {abs([lindex $across 0] - $edge) <= 0.0015 && abs([lindex $across 1] - $edge) <= 0.0015
+                        && [lindex $along 0] >= $from && [lindex $along 1] <= $to} {
+                    set at_pin 1
+                    break
+                }
+            }
+        }
+        if {!$at_pin} {
+            incr faults
+        }
     }
     return $faults
 }
