@@ -346,3 +346,9 @@ $(RESULTS)/cell_classes.txt: $(addprefix $(CELL_FOLDER)/,$(addsuffix .txt,$(CELL
 
 .PHONY: cell-classes
 cell-classes: $(RESULTS)/cell_classes.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+include flow/handoff.mk

@@ -44,7 +44,7 @@ South overlap         ``ovl_s_in_valid``, ``ovl_s_in_data[47:0]``,  south, below
                       ``ovl_s_out_valid``, ``ovl_s_out_data[47:0]``
 Configuration         ``cfg_clk``, ``cfg_rst_n``, ``cfg_req_*``,    north, above the hub      1.8 ns each way
                       ``cfg_rsp_*``
-Core reset            ``rst_n``                                     north, above the hub      asynchronous
+Core reset            ``rst_n``                                     notch, inner corner       asynchronous
 Scan                  ``scan_en``, ``scan_in[21:0]``,               north, above the hub      3.0 ns each way,
                       ``scan_out[21:0]``                                                      shift mode
 ===================== ============================================= ========================= ================
@@ -223,3 +223,186 @@ Chains    Flip-flops                                   Clock
 16 to 20  top                                          ``clk``
 21        top                                          ``cfg_clk``
 ========= ============================================ ===========
+
+9 Hand-off views
+================
+
+``make handoff`` writes the views of every level into ``build/handoff``,
+one folder per level, and none of them is kept in the repository. The chip
+takes the views after the kit-update ECO: ``build/handoff/nle_eco`` for the
+block and ``build/handoff/nle_slice_eco`` for the slice that it holds four
+times. The folders ``nle`` and ``nle_slice`` hold the signed-off levels
+before the ECO and are handed over with them. The target depends on the
+final database of each level, so on a clean checkout make builds all four
+levels first, which takes hours.
+
+Each folder holds the files listed below, named after the design (``nle``
+or ``nle_slice``).
+
+========================================= ==============================================
+File                                      Content
+========================================= ==============================================
+``NAME.odb``, ``NAME.def``                Routed and filled database
+``NAME.gds``                              Layout merged with the kit's cells, and for
+                                          the top with the slice's layout. The
+                                          memories stay as their LEF shapes.
+``NAME.lef``                              Abstract with pins and blockages, for the
+                                          top with its L outline (section 10.3)
+``NAME.v``                                Netlist without taps and fill
+``NAME.spef``                             Parasitics of the level's own nets, after the
+                                          ECO extracted with the updated rules (M2 to M5
+                                          capacitance raised 12%)
+``NAME.func.sdc``, ``NAME.shift.sdc``     Constraints of each mode as read on the routed
+                                          database, with propagated clocks
+``NAME.SS.lib``, ``.TT.lib``, ``.FF.lib`` Timing view of each corner
+``NAME.pins.csv``                         Pin table as placed (section 10)
+``files.txt``                             Size and SHA-256 of every file, the commit
+                                          and whether the tree held changes
+========================================= ==============================================
+
+The top's netlist and SPEF stop at the four slice instances (``u_slice0``
+to ``u_slice3``). Flat timing of the block reads the slice folder's netlist
+and SPEF under each of them. Each timing view is written in a session of
+its own from the functional constraints without input drivers, and the
+top's view times the slices through the slice's view of the same corner,
+so that the scan chains 0 to 15 keep their arcs. The model writer leaves
+out exceptions given with ``-through`` or ``-to``, so the views can be
+slightly tighter than the block.
+
+The chip's technology LEF must define the ``OVERLAP`` layer to read the
+top's outline. The kit's technology LEF has it commented out. A reader
+without it drops the ``OVERLAP`` shapes, and keeps the other blockages
+because that layer is written last.
+
+The table below compares the levels before and after the ECO. Its figures
+are taken from the release run.
+
+========================================== ============= ================= ========= ==========
+Figure                                     ``nle_slice`` ``nle_slice_eco`` ``nle``   ``nle_eco``
+========================================== ============= ================= ========= ==========
+Cells (no taps or fill)
+Setup slack, SS (ps)
+Hold slack, FF (ps)
+Power (mW)
+Clock latency at the slice pins, SS (ps)
+========================================== ============= ================= ========= ==========
+
+10 Pin order
+============
+
+10.1 Top
+--------
+
+The pins of the top follow the data flow through the L. The table below
+lists them edge by edge, each group in the order in which it is placed.
+Order runs west to east along the north and south edges and south to north
+along the east and west edges. ``build/handoff/nle_eco/nle.pins.csv`` gives
+every pin with its layer and position. It is generated from the routed
+database by ``flow/lib/pin_order.tcl``, and the source of the order is the
+pin script ``flow/nle/pins.tcl``. The ECO left every pin in place.
+
+====================== ===== ================================================== ==================
+Edge                   Layer Pins in order                                      Span (um)
+====================== ===== ================================================== ==================
+West                   M4    ``smp_in_valid``, ``smp_in_data[0]`` to ``[127]``  y 78.49 to 113.44
+Notch, west edge       M4    ``sym_in_data[0]`` to ``[31]``                     y 67.26 to 83.20
+Notch, north edge      M5    ``clk``, ``rst_n``, ``sym_in_valid``,              x 193.69 to 209.63
+                             ``sym_in_data[32]`` to ``[63]``
+East                   M4    ``eq_out_valid``, ``eq_out_data[0]`` to            y 85.26 to 190.96
+                             ``[127]``
+North, above the hub   M5    ``cfg_clk``, ``cfg_rst_n``, ``cfg_req_valid``,     x 1.02 to 103.50
+                             ``cfg_req_data[0]`` to ``[31]``,
+                             ``cfg_req_ready``, ``cfg_rsp_ready``,
+                             ``cfg_rsp_valid``, ``cfg_rsp_data[0]`` to
+                             ``[31]``, ``scan_en``, then ``scan_in[i]``
+                             and ``scan_out[i]`` for *i* = 0 to 21
+North, above S2        M7    ``ovl_n_out_valid``, ``ovl_n_out_data[0]`` to      x 217.87 to 318.16
+                             ``[47]``, ``ovl_n_in_valid``,
+                             ``ovl_n_in_data[0]`` to ``[47]``
+South, below the LMS   M5    ``ovl_s_in_valid``, ``ovl_s_in_data[0]`` to        x 121.21 to 174.97
+area                         ``[47]``, ``ovl_s_out_valid``,
+                             ``ovl_s_out_data[0]`` to ``[47]``
+====================== ===== ================================================== ==================
+
+The samples enter on the west edge beside the spine. Position 0 feeds S0
+below the spine and positions 1 to 3 the row above, so the bits rise from
+south to north. The soft symbols enter on the notch's two inner edges near
+the inner corner, close to the first-pass decoder's memory array in the
+notch. Positions 0 and 1 go west to S0 and S1 and positions 2 and 3 east to
+S2 and S3, so the bus is split at the corner. The low half rises towards
+the corner on the notch's west edge, and the high half runs east from it on
+the notch's north edge, after ``clk``, ``rst_n`` and ``sym_in_valid``. The
+notch holds no other pin. The corrected samples leave on the east edge,
+between the notch and the north-east corner, towards the second-pass
+decoder.
+
+Configuration enters on the north edge above the hub, which holds the
+configuration handler, and the scan ports follow towards S1 with the input
+and output of each chain side by side. The north overlap ports stand above
+S2 and are reached over S2 on M7 alone, so each of their tracks is kept free
+of supply shapes down to the spine. The block's own positions 1 to 3 go
+out, and the neighbor's positions, 4 to 6 of the window, come in east of
+them. The south overlap ports stand below the LMS area, over the inner
+halves of the snapshot SRAMs, which leave M5 free. There the neighbor's
+positions -3 to -1 come in west of the own positions 0 to 2 that go out.
+Note that the two overlap groups do not share an x span, which the chip's
+route of every overlap link must bridge.
+
+10.2 Slice
+----------
+
+The slice has all 300 signal pins on M3 along its south edge, from the west
+corner to the halo of the memory at the east end. The table below gives the
+groups from west to east. The window feeds the kernel array in the middle,
+the coefficients its multipliers, and the sample goes to the memory at the
+east end, beside the outputs of the output unit. In the top, S0 is mirrored
+in the short arm and S1 to S3 stand unmirrored along the north edge, so the
+pin edge of every slice faces the spine. The order is set in
+``flow/nle_slice/setup.tcl`` and is listed in
+``build/handoff/nle_slice_eco/nle_slice.pins.csv``.
+
+====================== ==================================================== ===============
+Group                  Pins in order                                        Span, x (um)
+====================== ==================================================== ===============
+Scan in                ``scan_in[0]`` to ``[3]``, ``scan_en``               1.56 to 2.60
+Window                 ``win_valid``, ``win_data[0]`` to ``[111]``          2.89 to 33.06
+Clock and reset        ``clk``, ``rst``                                     33.31 to 33.60
+Coefficient bus        ``coef_valid``, ``coef_group[1:0]``,                 33.85 to 52.17
+                       ``coef_wen[1:0]``, ``coef_data[0]`` to ``[63]``
+Controls               ``ctl_corr_en``, ``ctl_err_scale[0]`` to ``[3]``     52.43 to 53.51
+Error and output       ``err_valid``, ``err_data[0]`` to ``[27]``,          53.79 to 70.21
+                       ``eq_valid``, ``eq_data[0]`` to ``[31]``
+Scan out               ``scan_out[0]`` to ``[3]``                           70.46 to 71.29
+Delay and sample       ``ctl_delay[0]`` to ``[7]``, ``smp_data[0]`` to      71.54 to 82.05
+                       ``[31]``
+====================== ==================================================== ===============
+
+10.3 Outline in the top's LEF
+-----------------------------
+
+The top's LEF gives the bounding box as its size and states the L in its
+blockages. Every layer is blocked over the two rectangles of the L alone,
+and the ``OVERLAP`` layer gives the outline as a polygon, so the chip sees
+the notch (248.83 x 84.24 um at the south-east corner) as free. The lines
+below are taken from ``nle.lef``.
+
+.. code-block:: text
+
+   MACRO nle
+     FOREIGN nle 0 0 ;
+     CLASS BLOCK ;
+     SIZE 441.504 BY 191.97 ;
+     ...
+     OBS
+       LAYER LVTN ;
+        RECT  0 0 192.672 84.24 ;
+        RECT  0 84.24 441.504 191.97 ;
+     ...
+       LAYER M9 ;
+        RECT  0 0 192.672 84.24 ;
+        RECT  0 84.24 441.504 191.97 ;
+     ...
+       LAYER OVERLAP ;
+        POLYGON  0 0 0 191.97 441.504 191.97 441.504 84.24 192.672 84.24 192.672 0 ;
+     END
+   END nle

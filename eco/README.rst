@@ -112,7 +112,9 @@ pre-ECO top.
 ==============
 
 The include ``eco/eco.mk`` adds the targets below. ``LEVEL`` selects the
-level, as for the flow.
+level, as for the flow. The ECO and its fill rerun only when the content of
+one of their inputs changes, so that views of the slice written again alike
+leave the top's ECO as it is.
 
 ======================= =========================================================
 Target                  Result

@@ -58,7 +58,7 @@ ECO_ENVIRONMENT += FLOW_SLICE_LEF=$(SLICE_ECO_LEF) FLOW_SLICE_LIB=$(SLICE_ECO)/v
 ECO_HANDOFF      = $(ECO_RESULTS)/final/$(LEVEL).gds
 ECO_CLOCKS       = clk cfg_clk
 
-$(ECO_RESULTS)/route/$(LEVEL).odb: flow/nle/clock.tcl flow/nle/outline.tcl $(SLICE_ECO_VIEWS)
+$(ECO_RESULTS)/route/inputs.sha: flow/nle/clock.tcl flow/nle/outline.tcl $(filter-out %.gds,$(SLICE_ECO_VIEWS))
 $(ECO_RESULTS)/final/$(LEVEL).gds: $(SLICE_ECO_VIEWS)
 
 # The slice's own make decides whether its ECO is up to date.
@@ -78,11 +78,19 @@ $(ECO_RESULTS)/start/timing.rpt: $(ECO_START) $(KIT_UPDATE)/banned.txt eco/start
 
 eco-start-timing: $(ECO_RESULTS)/start/timing.rpt
 
-$(ECO_RESULTS)/route/$(LEVEL).odb: $(ECO_START) $(KIT_UPDATE)/banned.txt $(ECO_SCRIPTS) $(CONSTRAINTS)
+# The ECO and its fill rerun only when the content of an input changes, as
+# the flow's stages do, so that views written again alike leave them be.
+$(ECO_RESULTS)/route/inputs.sha: $(ECO_START) $(KIT_UPDATE)/banned.txt $(ECO_SCRIPTS) $(CONSTRAINTS) FORCE
+	$(write_stamp)
+
+$(ECO_RESULTS)/route/$(LEVEL).odb: $(ECO_RESULTS)/route/inputs.sha
 	$(call logged,eco,$(ECO_ENVIRONMENT) $(LAYOUT) eco/$(LEVEL)_eco.tcl)
 	@$(LAYOUT_LOG) $(@D)/eco.log
 
-$(ECO_RESULTS)/final/$(LEVEL).odb: $(ECO_RESULTS)/route/$(LEVEL).odb $(LEVEL_FLOW)/finish.tcl
+$(ECO_RESULTS)/final/inputs.sha: $(ECO_RESULTS)/route/$(LEVEL).odb $(LEVEL_FLOW)/finish.tcl FORCE
+	$(write_stamp)
+
+$(ECO_RESULTS)/final/$(LEVEL).odb: $(ECO_RESULTS)/final/inputs.sha
 	$(call logged,finish,$(ECO_ENVIRONMENT) $(LAYOUT) $(LEVEL_FLOW)/finish.tcl)
 	@$(LAYOUT_LOG) $(@D)/finish.log
 

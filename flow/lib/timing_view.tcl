@@ -5,13 +5,31 @@
 source [file join [file dirname [info script]] stage.tcl]
 
 # Only one corner is loaded, because with several the faster views would
-# take the slow corner's clock-to-output delays.
+# take the slow corner's clock-to-output delays. The top reads the slice's
+# view of the same corner, or the scan chains through the slices would have
+# no arcs.
 set corner $::env(VIEW_CORNER)
 read_kit_liberty $corner
+if {$flow_level eq "nle"} {
+    read_liberty [string map [list .SS. .$corner.] $::env(FLOW_SLICE_LIB)]
+}
 read_db $flow_results/final/$flow_level.odb
 set ::clock_tree_built 1
 read_sdc constraints/$flow_level.views.sdc
 set_propagated_clock [all_clocks]
+
+# A driving cell hides set_drive and would be counted into every arc of the
+# view, so the view's constraints must leave the inputs without one.
+close [file tempfile constraints]
+write_sdc $constraints
+set file [open $constraints]
+set drivers [regexp -all -line {^set_driving_cell } [read $file]]
+close $file
+file delete $constraints
+if {$drivers} {
+    error "timing view: constraints/$flow_level.views.sdc leaves a driving cell on $drivers inputs"
+}
+
 read_kit_parasitics
 extract_kit_parasitics
 
