@@ -95,16 +95,21 @@ proc trim_delay_chain {slice_pins} {
     set errors [slice_lead_errors $slice_pins]
     set chain [get_cells -quiet clock_delay*]
     unset_dont_touch $chain
-    foreach cell $chain {
-        set current [get_property $cell ref_name]
-        set other [string map {_75t_L _75t_R _75t_R _75t_L} $current]
-        replace_cell $cell $other
-        set trial [slice_lead_errors $slice_pins]
-        if {[worst_lead_error $trial] < [worst_lead_error $errors] - 0.1} {
-            set errors $trial
-        } else {
-            replace_cell $cell $current
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set improved 0
+        foreach cell $chain {
+            set current [get_property $cell ref_name]
+            set other [string map {_75t_L _75t_R _75t_R _75t_L} $current]
+            replace_cell $cell $other
+            set trial [slice_lead_errors $slice_pins]
+            if {[worst_lead_error $trial] < [worst_lead_error $errors] - 0.1} {
+                set errors $trial
+                set improved 1
+            } else {
+                replace_cell $cell $current
+            }
         }
+        if {!$improved} break
     }
     set_dont_touch $chain
     return $errors

@@ -14,8 +14,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The top's own logic fills only a small share of its rows. A target density
 # well above that keeps each unit's cells together near the pins, slices and
 # SRAMs that it serves.
+# The timing-driven placer would keep the buffers of its own repair passes,
+# 7,734 on this top, of which 4,003 mend no limit alone. The repair after
+# placement buffers what breaks a limit or misses setup instead.
 run_hook before_place
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -53,7 +53,7 @@ set clock_root_buffer  BUFx16f_ASAP7_75t_L
 # corners.
 set clock_branch_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_branch_root    BUFx16f_ASAP7_75t_R
-set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_buffer BUFx2_ASAP7_75t_R
 set clock_delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_wire_layer   M5
 set clock_max_skew     20
