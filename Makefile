@@ -296,20 +296,24 @@ ci-early_top: ci-flow_top
 
 signoff: signoff-levels signoff-checks
 
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff-levels:
 	@$(MAKE) --no-print-directory LEVEL=nle_slice views
 	@$(MAKE) --no-print-directory LEVEL=nle gds
-	$(SIGNOFF) run signoff/nle_slice.toml -j 8
-	$(SIGNOFF) run signoff/nle.toml -j 8
+	$(SIGNOFF) run signoff/nle_slice.toml -j 8 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/nle.toml -j 8 $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory LEVEL=nle_slice eco
-	$(SIGNOFF) run signoff/nle_slice_eco.toml -j 8 --out $(BUILD_ROOT)/nle_slice_eco/signoff
+	$(SIGNOFF) run signoff/nle_slice_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/nle_slice_eco/signoff
 	@$(MAKE) --no-print-directory LEVEL=nle eco
-	$(SIGNOFF) run signoff/nle_eco.toml -j 8 --out $(BUILD_ROOT)/nle_eco/signoff
+	$(SIGNOFF) run signoff/nle_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/nle_eco/signoff
 
 signoff-checks: signoff-levels
-	@$(MAKE) --no-print-directory LEVEL=nle_slice checks CHECK_STAGE=final
-	@$(MAKE) --no-print-directory LEVEL=nle checks CHECK_STAGE=final
+	@$(MAKE) --no-print-directory LEVEL=nle_slice check-floorplan checks CHECK_STAGE=final
+	@$(MAKE) --no-print-directory LEVEL=nle check-floorplan checks CHECK_STAGE=final
 	@$(MAKE) --no-print-directory LEVEL=nle check-flat-timing
+	@$(MAKE) --no-print-directory LEVEL=nle check-flat-timing-eco
 
 # ----------------------------------------------------------------------------
 # Own checks

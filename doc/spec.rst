@@ -489,17 +489,88 @@ interleaved. The static drop limit of 2% per rail is split as 0.5% inside the
 slice and 1.5% in the top, because the drops of the two levels add. Memory
 power is taken as 1.5 mW per 128x64, 2.5 mW per 64x256 and 0.6 mW per 64x28.
 
+9.4 Cell count
+--------------
+
+The requirements estimate 26,000 cells for a slice, 15,000 of the top's own
+and about 119,000 placed cells in all. With ``NLE_TERMS = 12``, synthesis
+gives 26,321 and 14,110, within the estimates. The layout then adds cells
+that the netlist cannot know of, and most of them at the top, whose nets
+run along a 440 um L into the slices and memories. The table below gives
+each level's cells at the final stage by the step that added them, from
+``make cell-classes``. Taps and fill are not counted.
+
+=============================== ============ ============
+Class                           Slice        Top's own
+=============================== ============ ============
+logic from synthesis            23,087       10,777
+scan flops                      2,920        3,209
+clock gates                     8            2
+tie cells                       2            198
+port buffers                    267          629
+slew, load and long-wire repair 731          2,435
+setup repair                    472          1,977
+hold buffers                    352          992
+clock tree and delay chain      144          222
+scan enable tree                0            188
+**total**                       **27,983**   **20,629**
+=============================== ============ ============
+
+Scan flops replace their plain flops one for one. At the top the slew and
+load repair buffers the long nets into the slices and memories, and the port
+buffers stand at its 636 pins. The planned size is therefore 28,000 cells for
+a slice, 20,600 of the top's own and 132,600 in all, and the size checks
+hold the final stage to these figures, each level within 20% and the total
+within 10%.
+
 10 Clock tree and threshold voltages
 ====================================
 
-The ``clk`` pin sits at the inner corner. The top tree reaches the four slice
-clock pins earlier than its own sinks by the slice's own insertion delay, so
-that slice and top registers see the same mean arrival. On the routed slice
-that delay, the mean clock arrival at its registers, is 148.9 ps at SS,
-110.6 ps at TT and 89.0 ps at FF, with 7.5 ps of skew. Flat timing across
-both levels checks the balance. ``cfg_clk`` has a
-small tree in the hub. The memories' clock pins hang on the register tree of
-their level.
+10.1 Balance between the levels
+-------------------------------
+
+The ``clk`` pin sits at the inner corner. There the top's tree splits into a
+branch to the four slice clock pins and the register tree, which also clocks
+the top's memories. A chain of delay buffers ahead of the register tree makes
+the slice pins lead the top's registers by the slice's insertion delay, so
+that the slices' registers and the top's see the same mean arrival.
+
+The insertion delay is the mean clock arrival at the slice's registers from
+its ``clk`` pin, measured on the routed slice with the pin given the slew that
+the top's branch gives it. The slice's timing view step writes it for each
+corner, and the top's tree stage reads it. The table below gives the figures
+of the routed slice.
+
+====== ============== ================= ================================
+Corner Pin slew (ps)  Insertion (ps)    Behind the slice's BUFx2 driver
+====== ============== ================= ================================
+SS     16             139.8             149.3
+TT     13             104.8             110.7
+FF     10             84.7              89.0
+====== ============== ================= ================================
+
+The register trees of both levels use the same low threshold voltage
+buffers. The slice branch crosses the L on long wires, whose delay is the
+same at every corner, so its buffers are of regular threshold voltage, which
+slow more at SS than the low ones. The tree stage picks the number, size and
+threshold voltage of the delay buffers for the smaller of the SS and FF
+errors, and the finish stage swaps chain buffers between regular and low
+threshold voltage on the routed wires, which keeps their footprint.
+
+The mean arrival at the slices' registers must lie within 10 ps of the mean
+at the top's registers, at SS and at FF. The chip counts the block's port
+budgets from the mean arrival over all its registers, of which the slices
+hold 79% (11,684 of 14,827), so a difference D between the levels moves that
+mean by 0.79 D away from the top's own. The sign-off holds the registers at
+the ports within 30 ps of the mean, and the top's registers reach up to 19 ps
+after their own mean at SS. D may therefore be at most (30 - 19) / 0.79 =
+14 ps, and the tolerance of 10 ps leaves 3 ps of that for routing. The flat
+timing check writes the arrival table by register group at SS, TT and FF
+and fails beyond the tolerance. The memories' clock pins hang on the register
+tree of their level, and ``cfg_clk`` has a small tree in the hub.
+
+10.2 Threshold voltages
+-----------------------
 
 SLVT cells are used on at most 25% of the cells of each level.
 

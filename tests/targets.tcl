@@ -16,12 +16,13 @@ set build $::env(BUILD_ROOT)
 set slvt_limit          0.25
 set slice_utilization   0.46
 set utilization_margin  0.005
-set slice_estimate      26000
-set top_estimate        15000
-set total_estimate      119000
+set slice_estimate      28000
+set top_estimate        20600
+set total_estimate      132600
 
-# The cell counts of the specification are estimates, so each level may
-# differ from its own by a fifth and the total by a tenth.
+# The planned sizes of the specification come from the layout's cell
+# classes, so each level may differ from its own by a fifth and the total by
+# a tenth.
 set level_margin        0.20
 set total_margin        0.10
 

@@ -23,3 +23,14 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
 }
 save_image -resolution 0.25 {*}$hidden $flow_results/$stage/$flow_level.png
 save_image -resolution 0.25 {*}$shown  $flow_results/$stage/$flow_level.grid.png
+
+# The routed top's own wiring along the spine and the arm, without the
+# rails, the straps and the supply nets
+if {$stage eq "route"} {
+    set wiring {}
+    foreach layer {M1 M8 M9 V7 V8} {
+        lappend wiring -display_option [list Layers/$layer false]
+    }
+    lappend wiring -display_option {Nets/Power false} -display_option {Nets/Ground false}
+    save_image -resolution 0.5 {*}$shown {*}$wiring $flow_results/$stage/$flow_level.wires.png
+}
