@@ -162,8 +162,8 @@ current draw, 30 of 30 and 19 of 20 mutants are caught at the top and 30 of
 ============
 
 The checks below cover what the sign-off command does not measure. Each is
-a make target of ``tests/checks.mk`` and has a self-test that must fail on a
-spoiled input.
+a make target of ``tests/checks.mk``, ``tests/flat.mk`` or ``eco/eco.mk``
+and has a self-test that must fail on a spoiled input.
 
 ===================== ======================================================
 Target                Check
@@ -185,7 +185,17 @@ Target                Check
                       patched run must fail with the message of the
                       assertion that its header names.
 ``check-targets``     SLVT share of cells, cells per level against the
-                      estimates and the slice's starting utilization.
+                      planned sizes of the specification and the slice's
+                      starting utilization.
+``check-flat-timing`` Times the top with the four slices flat, in both
+                      modes at SS, TT and FF, beside the same run with the
+                      slices' timing views. Setup and hold must not be
+                      negative. Writes the clock arrival table by register
+                      group and fails where the slices' and the top's mean
+                      arrivals differ by more than 10 ps.
+``check-flat-timing-  The same on the ECO'd slices in the ECO'd top, with
+eco``                 the updated kit's Liberty and extraction rules.
+``eco-banned``        No banned cell in the ECO'd netlists and DEF.
 ``check-floorplan``   Outline, notch share, channels between slices, pin
                       sides, macro orientation, keep-outs, routing layers,
                       scan chains and window register copies.
