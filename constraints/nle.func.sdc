@@ -15,12 +15,6 @@ set sdc_overlap_out     350
 set sdc_sample_out      440
 set sdc_config         1800
 
-# The overlap outputs leave the block within 250 ps of the mean clock
-# arrival. A link between two blocks then closes in one cycle with 100 ps
-# for the wire, although each end allows 350 ps outside. The output delay is
-# the rest of the cycle after the setup uncertainty.
-set sdc_overlap_out [expr {$sdc_clk_period - 30 - 250}]
-
 # The scan ports have no budget of their own at speed. The tester drives and
 # samples them close to the block, so they get a fifth of the core period
 # outside, which leaves the slices' scan outputs time to cross the top.
