@@ -6,10 +6,15 @@
 NLE design review
 ====================
 
-The table below holds every finding of the two reviews of the plan (R1 to R10,
-then cases A to C) and of the review of the specification (S1 to S10), each
-with its failing case, its severity, the fix now in the specification or the
-reason for none, and the test or run that covers it.
+1 Review of the plan
+====================
+
+The plan was reviewed twice, first with findings R1 to R10 and then with
+cases A to C. The table below gives each finding with its failing case, its
+severity, the fix now in the specification or the reason for none, and the
+check that covers it. A name of the form ``test=NAME`` is a run of the
+testbench, and the make targets are the project's own checks, both
+described in the NLE verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +32,9 @@ reason for none, and the test or run that covers it.
      - high
      - The hub stands across the spine from S0, and S1 to S3 stand in a row
        with channels of at most 12 um (specification, section 9.1).
-     - CI's floorplan check, which measures every gap between slices on the
-       placed top.
+     - ``check-floorplan`` of the top, which fails when a slice leaves its
+       place (S0 mirrored in the short arm, S1 to S3 north of the spine and
+       east of the hub) or a channel between facing slices is wider than 12 um.
    * - R2
      - The spine's capacity counted M2, which holds the rails and the pins of
        the spine's cells. On M4 and M6 alone an 18 um spine offered about 460
@@ -39,9 +45,11 @@ reason for none, and the test or run that covers it.
        most 70% of their tracks. The window leaves the alignment in two
        halves, stage 12 stands beside each slice and the error select is
        distributed (section 9.1, count corrected by S9).
-     - Top global route with no overflow, and the spine congestion map
-       (``doc/images/nle_spine_congestion.png``, busiest cut 39% of the M4
-       and M6 tracks).
+     - The top's global route, which stops on overflow and ended with none (run
+       record ``top_back_end``). ``make LEVEL=nle congestion`` draws the spine
+       map (``doc/images/nle_spine_congestion.png``) and prints the busiest
+       cut, 428 wires or 39% of the M4 and M6 tracks in that record. It gives
+       the figure but does not fail above 70%.
    * - R3
      - The LMS engine writes one group for both polarizations in each cycle,
        but the slice port took one coefficient. A buffer of 64 snapshots then
@@ -50,8 +58,12 @@ reason for none, and the test or run that covers it.
      - medium
      - The bus carries one group for both polarizations per cycle
        (``coef_group[1:0]``, ``coef_wen[1:0]``, ``coef_data[63:0]``).
-     - ``test=lms`` at ``DECIMATION`` 1 with coefficient readback against the
-       reference model, and ``test=cfg_lms``.
+     - ``test=decimation``, which reads the coefficients back after every
+       buffer at ``DECIMATION`` 1, 2, 4 and 13, compares them bit-exactly with
+       the model and then checks them through the slices' outputs with the
+       correction on. ``test=coefficients``, which writes and reads
+       coefficients while the engine runs and checks the read-back values
+       through the outputs.
    * - R4
      - At ``DECIMATION`` 1 up to 9 errors of a full buffer were still on their
        way at the ping-pong swap. Late errors landed in the wrong buffer or
@@ -61,8 +73,10 @@ reason for none, and the test or run that covers it.
        error is accepted. A buffer is full when its 64th error is written.
        Filling takes at least 704 cycles against the engine's 256 plus its
        pipeline, and an RTL assertion checks this (section 7.1).
-     - ``test=lms`` at ``DECIMATION`` 1, 2 and 4 with ``CORR_EN`` clear,
-       bit-exact against the model.
+     - ``test=decimation`` with ``CORR_EN`` clear at ``DECIMATION`` 1, 2, 4 and
+       13, with valid gaps and neighbor drops, and the coefficients bit-exact
+       after each buffer. The RTL assertion ``swap_with_engine_idle`` of
+       ``nle_snapshot`` is checked in every bench run.
    * - R5
      - After a core reset or at power-up the sample memory returns stale or
        unknown words for up to 247 cycles, while snapshots were qualified by
@@ -73,9 +87,13 @@ reason for none, and the test or run that covers it.
      - The delayed sample valid is tapped at stage 11, and a snapshot is
        accepted only while it is set. ``eq_out_data`` is zero while
        ``eq_out_valid`` is low (sections 5.2 and 7.1).
-     - ``test=resets`` with a core reset in mid-traffic and the LMS on at
-       ``DECIMATION`` 1, and the four-state simulation from power-up with no
-       unknown coefficient.
+     - ``test=review``, which resets the core in mid-traffic with the LMS at
+       ``DECIMATION`` 4 and ``DELAY`` 240 and compares the coefficients of the
+       next buffer bit-exactly with the model. Every bench run checks that
+       ``eq_out_data`` is zero while ``eq_out_valid`` is low. Not covered: the
+       power-up half. ``check-four-state`` checks only the control outputs, and
+       no bench run captures a snapshot before the sample memory has been
+       written through after power-up.
    * - R6
      - The configuration side sees a core reset one or two ``cfg_clk`` cycles
        late, so ``cfg_req_ready`` could not be low for the whole reset. A
@@ -88,8 +106,10 @@ reason for none, and the test or run that covers it.
        which it does within 16 ns of ``rst_n`` falling. An access without a
        response by then is issued again after the core reset, against the
        reset values (section 2.2).
-     - ``test=resets`` with ``rst_n`` asserted at each ``cfg_clk`` phase of a
-       request, and an access in the first cycle after each reset.
+     - ``test=resets``, which asserts ``rst_n`` at 45 points 1.37 ns apart
+       across a request, fails on ``cfg_req_ready`` high or a response taken
+       while the handler sees the core in reset, checks which writes survive
+       and reads the registers right after each reset.
    * - R7
      - The overlap input valids were ignored. A neighbor in reset for 100
        cycles left its last symbols in positions 4 to 6 (or -3 to -1), and
@@ -99,8 +119,10 @@ reason for none, and the test or run that covers it.
        Invalid neighbor symbols enter the window as zero, the window is not
        taken as a snapshot and ``STATUS.OVL_N_LOST`` or ``OVL_S_LOST`` is set
        (section 5.3).
-     - ``test=align`` with each overlap valid dropped in mid-traffic, checked
-       against the model.
+     - ``test=neighbors``, which drops each overlap valid in mid-traffic, reads
+       ``OVL_N_LOST`` and ``OVL_S_LOST``, and fills LMS buffers with 8%
+       neighbor drops at the ordinary, block 0 and block 31 settings, with
+       outputs and coefficients compared with the model.
    * - R8
      - "The two smallest SLVT buffers and inverters" has ties in this kit.
        INVx1, INVxp33 and INVxp67 share the smallest inverter area, and BUFx2
@@ -111,16 +133,20 @@ reason for none, and the test or run that covers it.
      - The specification names every banned cell under the stricter reading,
        and the kit-update script stops if a named cell is missing
        (section 11, list extended by S3).
-     - The ECO's banned-cell count on every post-ECO netlist, seen to fail
-       once on a netlist that holds a banned cell.
+     - ``eco-banned``, which holds the ECO's synthesized and final netlists and
+       its DEF to zero banned instances. It runs ``eco-cases`` first, where the
+       count must find exactly the 3 and 2 banned instances of two written
+       cases and the kit update must refuse a kit without
+       ``MAJIxp5_ASAP7_75t_L``.
    * - R9
      - The notch took about 21% of the bounding box rather than a quarter,
        and the arrangement left no room to enlarge it.
      - medium
      - In the new arrangement the notch is about a quarter of the bounding
        box (section 9.1).
-     - CI's floorplan check, which reports the notch's share of the bounding
-       box.
+     - ``check-floorplan`` of the top, which wants an outline of six corners
+       with the south-east corner notched, and a notch within 2.0 points of
+       24.5% of the bounding box.
    * - R10
      - The duplicated window registers have equal inputs, so synthesis would
        merge them and bring back the fanout of the kernel array.
@@ -129,8 +155,9 @@ reason for none, and the test or run that covers it.
        (section 5.1), which synthesis is told to keep. A column copies only
        the symbols that its terms read, so the count follows the term table
        (304 bits at 16 terms instead of 448).
-     - CI's floorplan check, which counts the window register copies of each
-       column in the placed slice against the term table.
+     - ``check-floorplan`` of the placed slice, which counts the window copy
+       flops of all columns against the total that the term table of
+       ``nle_pkg`` gives (240 at 12 terms).
    * - A
      - ``DECIMATION`` 4, ``DELAY`` 240, ``rst_n`` pulsed in mid-traffic and
        the soft symbols resumed at once, so the delayed sample valid stays
@@ -145,7 +172,9 @@ reason for none, and the test or run that covers it.
        configuration registers keep their values through the core reset
        (finding S1), so capture resumes at once and simply rejects windows
        until the delayed sample valid returns.
-     - ``test=review`` with this case, and ``test=lms``.
+     - ``test=review``, which resets the core in mid-traffic at ``DECIMATION``
+       4 and ``DELAY`` 240 with both streams resumed at once, and compares the
+       next buffer's coefficients bit-exactly with the model.
    * - B
      - A configuration write is launched on the pipelined coefficient bus,
        then ``rst_n`` clears the bus valid before the write reaches the
@@ -157,8 +186,10 @@ reason for none, and the test or run that covers it.
        the reset. The slice reset comes one register after the top's, so a
        write that has already entered a slice is cleared there too
        (section 2.2).
-     - ``test=review`` with this case, then ``test=cfg_lms`` readback
-       compared with the slices' outputs through the model.
+     - ``test=review``, which resets the core at 64 points of a coefficient
+       write with the correction on, then reads every coefficient back and
+       compares the outputs with the model, so a slice whose shadow registers
+       differ from the store fails.
    * - C
      - ``cfg_rst_n`` falls 1 ns before a ``cfg_clk`` edge while a write
        header is offered. Ready is cleared only from the first retiming flop,
@@ -174,8 +205,26 @@ reason for none, and the test or run that covers it.
        accepted at the first two edges belong to a packet that the reset
        drops, and the specification tells the management fabric to treat a
        configuration reset as the end of every packet in progress.
-     - ``test=resets`` with ``cfg_rst_n`` asserted at each ``cfg_clk`` phase
-       of a request.
+     - ``test=resets``, which asserts ``cfg_rst_n`` at random phases before
+       each edge of a packet, with responses held back at random, fails on a
+       word accepted or a response taken from a handler in reset, and makes
+       accesses right after each reset.
+
+2 Review of the specification
+=============================
+
+The findings of the review of the specification, S1 to S10, are given in
+the table below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
    * - S1
      - ``rst_n`` is pulsed in mid-traffic with ``DELAY`` at 240 and both
        streams continue. The core reset returns ``DELAY`` to 0, ``CTRL`` to
@@ -188,8 +237,10 @@ reason for none, and the test or run that covers it.
        ``LMS``) are reset by the configuration reset, through a synchronizer
        of the ``clk`` domain, and keep their values through a core reset
        (section 2.2). The streams can therefore resume at once.
-     - ``test=resets`` and ``test=review`` with a core reset alone in
-       mid-traffic and the streams running on.
+     - ``test=review``, which resets the core in mid-traffic at ``DELAY`` 240
+       with the streams running on and compares every output, so a lost
+       ``DELAY`` fails. ``test=resets`` and ``test=registers`` read the
+       configuration registers after a core reset and expect their values kept.
    * - S2
      - ``rst_n`` falls 0.2 ns before a ``clk`` edge while both streams are
        valid. The retimed reset reaches the registers at the third edge, so
@@ -200,8 +251,10 @@ reason for none, and the test or run that covers it.
      - The specification defines the core reset from the third ``clk`` edge
        after ``rst_n`` falls. The core runs normally at the first two edges,
        and the transfers taken there are cleared before they give an output.
-     - ``test=resets`` with ``rst_n`` asserted at each ``clk`` phase and the
-       output valids checked edge by edge.
+     - ``test=resets``, which asserts ``rst_n`` at many phases of ``clk`` and
+       checks the output valids at every edge from the third after ``rst_n``
+       falls, so a transfer taken at the first two edges must not give a valid
+       output. The outputs at those two edges are not judged.
    * - S3
      - Under the stricter readings the ban list misses cells of the installed
        kit. HB3xp67 and HB4xp67 drive like HB1xp67 and HB2xp67 (about 6.5
@@ -215,7 +268,10 @@ reason for none, and the test or run that covers it.
        threshold adds MAJIxp5. The ``_SRAM`` cells are never linked, which
        the kit-update script checks. The 38 cells of the first list were
        found in the R, L and SL libraries, and the seven SLVT names in SL.
-     - The ECO's banned-cell count on every post-ECO netlist.
+     - ``eco-banned``, which holds the ECO's netlists and DEF to zero instances
+       of every listed cell, the added ones included, in every threshold
+       voltage. Not covered: the list itself. No check derives it from the kit,
+       so a cell that it still missed would pass.
    * - S4
      - Block 31 takes positions 0 to 2 of the next cycle from block 0 with
        ``ALIGN_N`` at 0. This works only if block 0's ``ovl_s_out`` reaches
@@ -226,19 +282,26 @@ reason for none, and the test or run that covers it.
      - Every overlap link, the wrap included, is a direct connection without
        a register, so the chip places block 31 beside block 0 (integration
        notes, section 3).
-     - ``test=align`` with the wrap settings against the model, and the
-       chip's flat timing of the link.
+     - ``test=neighbors``, which runs all 16 alignment pairs and LMS buffers at
+       the block 0 and block 31 settings against the model, with the neighbor
+       streams driven as direct links. Not covered here: the chip's flat timing
+       of the wrap link, which lies outside the block.
    * - S5
      - Both ends of a link between two blocks have an overlap budget of
        350 ps outside the block. Each block then passes its own check with up
        to about 595 ps inside, and two such blocks need 1,190 ps within one
        975.6 ps cycle.
      - medium
-     - The path from the stage-1 register to ``ovl_n_out`` and ``ovl_s_out``
-       is held to 250 ps from the mean clock arrival. That leaves 100 ps for
-       the wire between the blocks within the receiver's 350 ps input budget.
-     - Top timing at the slow corner, with the ``ovl_*_out`` arrival checked
-       by the project's own target script.
+     - Planned, not in place: the path from the stage-1 register to
+       ``ovl_n_out`` and ``ovl_s_out`` would be held to 250 ps from the mean
+       clock arrival, which leaves 100 ps for the wire between the blocks
+       within the receiver's 350 ps input budget.
+     - Not covered, and the fix is not in place. The constraints give
+       ``ovl_n_out`` and ``ovl_s_out`` the 350 ps output budget of the
+       specification, and the south overlap outputs take up to 436 ps from the
+       mean clock arrival. Holding them to 250 ps closed the top before the
+       ECO, but its ECO then missed setup by 13 to 36 ps in three builds
+       (``runs/top_overlap_budget.rst``), so the budget stays at 350 ps.
    * - S6
      - ``DELAY`` must be written while the streams are idle, but no interval
        is given. Soft symbols resumed ten cycles after the write's response
@@ -247,7 +310,10 @@ reason for none, and the test or run that covers it.
      - low
      - The soft-symbol stream is idle from before the ``DELAY`` request is
        accepted until 256 ``clk`` cycles after its response (section 5.2).
-     - ``test=delay``.
+     - ``test=latency``, which writes ``DELAY`` (0, 240, 255 and 97, then ten
+       values from 5 to 200) with the streams idle from 280 cycles before the
+       request to 260 after the response, and compares every output after they
+       resume. No run breaks the rule to show the mispairing.
    * - S7
      - ``CTRL`` and ``ERRSCALE`` may be written while the streams run, but the
        slice port calls its ``ctl_*`` inputs static during traffic, and no
@@ -258,7 +324,11 @@ reason for none, and the test or run that covers it.
        position within 16 cycles after the response, and outputs in between
        may mix the old and the new setting (section 5.2). ``ALIGN_N``,
        ``ALIGN_S`` and ``DELAY`` are written while the streams are idle.
-     - ``test=registers``.
+     - The testbench skips the data of outputs whose soft symbols enter during
+       a configuration write or within 16 cycles of its response, and compares
+       every later one. ``test=review`` and ``test=decimation`` set ``CORR_EN``
+       during traffic. Not covered: a change of ``ERRSCALE`` while snapshots
+       are captured, which no run makes.
    * - S8
      - Recomputed from symbols of -8 to 7, the triple product lies in -2,048
        to 2,032 (12 bits), a group sum of at most 8 terms in -16,384 to
@@ -270,8 +340,10 @@ reason for none, and the test or run that covers it.
      - low
      - The widths become 12, 15, 10, 17 and 18 bits, and section 4.2 gives
        the ranges.
-     - ``test=saturate`` with extreme symbols and coefficients, bit-exact
-       against the model.
+     - ``test=saturation``, which drives the widest products (all symbols at
+       -8) and extreme coefficients through the slices and the engine, compares
+       bit-exactly with the model and fails unless the corrected sample, the
+       error and the coefficient add each saturate both ways.
    * - S9
      - At the worst point east of the window alignment the spine also
        carries ``ovl_n_in`` and ``ovl_n_out`` (98 wires) from the pins above
@@ -283,7 +355,10 @@ reason for none, and the test or run that covers it.
      - Section 9.1 counts about 490 wires, about 52% of the roughly 950
        tracks left after the straps, so the 30 um spine stays within the 70%
        limit.
-     - Top global route congestion map.
+     - ``make LEVEL=nle congestion``, which prints the busiest spine cut from
+       the global router's segments, 428 wires or 39% of the M4 and M6 tracks
+       in run record ``top_back_end``. It gives the figure but does not fail
+       above 70%.
    * - S10
      - Section 9.2 places no ``rst_n``, ``cfg_clk`` or ``cfg_rst_n`` pin, so
        the pin order and CI's pin-side check have no rule for them.
@@ -291,4 +366,8 @@ reason for none, and the test or run that covers it.
      - ``cfg_clk`` and ``cfg_rst_n`` enter on the north edge above the hub,
        with the configuration ports, and ``rst_n`` enters beside ``clk`` at
        the notch's inner corner, where the core reset synchronizer stands.
-     - CI's floorplan check of the pin sides.
+     - ``check-floorplan`` of the top, which wants ``clk`` and ``rst_n`` with
+       the soft symbols on the notch's inner edges within 20 um of the inner
+       corner, ``cfg_*`` and ``scan_*`` on the north edge above the hub, and no
+       port outside a group.
+

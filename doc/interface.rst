@@ -88,7 +88,7 @@ specification, section 2.2.
 =======================
 
 A request packet has one header word and, for a write, one data word. The
-header is laid out as follows.
+header is laid out as in the table below.
 
 ======== ============ ==========================================
 Bits     Field        Meaning
@@ -131,13 +131,13 @@ Address Name          Bits   Access    Reset      Function
 \                     1      RW        0          ``LMS_EN``, capture snapshots and adapt
 \                     3:2    RW        1          ``ALIGN_S``, south neighbor alignment
 \                     5:4    RW        1          ``ALIGN_N``, north neighbor alignment
-0x02    ``DELAY``     7:0    RW        0          decoder latency ``L`` in cycles; a
-                                                  written value above 240 is stored
-                                                  as 240
+0x02    ``DELAY``     7:0    RW        0          decoder latency ``L`` in cycles.
+                                                  A written value above 240 is
+                                                  stored as 240.
 0x03    ``ERRSCALE``  3:0    RW        0          reference scale *k* of the error
 0x04    ``LMS``       4:0    RW        16         ``STEP``, update shift *s*
-\                     15:8   RW        1          ``DECIMATION``, N; a written 0 is
-                                                  stored as 1
+\                     15:8   RW        1          ``DECIMATION``, N. A written 0 is
+                                                  stored as 1.
 0x05    ``STATUS``    0      RW1C      0          ``OVL_N_LOST``, sticky
 \                     1      RW1C      0          ``OVL_S_LOST``, sticky
 \                     2      RW1C      0          ``VALID_MISMATCH``, sticky
@@ -146,8 +146,9 @@ Address Name          Bits   Access    Reset      Function
                                                   65536
 0x10    ``COEF``      31:0   RW        0          coefficients, address
 to 0x17                                           0x10 + 2g + P for group g and
-                                                  polarization P (0 = X, 1 = Y);
-                                                  I in bits 15:0, Q in bits 31:16
+                                                  polarization P (0 = X, 1 = Y),
+                                                  with I in bits 15:0 and Q in
+                                                  bits 31:16
 ======= ============= ====== ========= ========== =====================================
 
 ``CTRL``, ``DELAY``, ``ERRSCALE`` and ``LMS`` take their reset values at a

@@ -27,8 +27,7 @@ assembly and overlap exchange with the neighbor blocks, the sample and output
 pipelines, the coefficient store and write bus, snapshot capture, the LMS
 engine and the configuration handler.
 
-The ports, packets and registers are specified in ``interface.rst``. This
-document gives the function, the timing and the physical plan.
+The ports, packets and registers are specified in the NLE interface.
 
 2 Clocks, resets and modes
 ==========================
@@ -41,9 +40,9 @@ The two clocks are listed in the table below.
 =========== ========== ======================================================
 Clock       Period     Use
 =========== ========== ======================================================
-``clk``     975.6 ps   core clock, 131.2 GBd over 128 positions; the only
+``clk``     975.6 ps   core clock (131.2 GBd over 128 positions), the only
                        clock of ``nle_slice``
-``cfg_clk`` 4.0 ns     configuration handler; asynchronous to ``clk``
+``cfg_clk`` 4.0 ns     configuration handler, asynchronous to ``clk``
 =========== ========== ======================================================
 
 2.2 Resets
@@ -57,9 +56,10 @@ flip-flop is distributed as a synchronous reset. The synchronizer's output
 is never used directly, because its asynchronous edge could reach registers
 in different cycles. In the configuration domain ``cfg_req_ready`` is cleared
 from the first retiming flip-flop, one cycle before the handler is reset, so
-no word is accepted at an edge where the handler is already in reset. Only the synchronizers have asynchronous resets, because
-no ASAP7 scan flip-flop has one. ``nle_slice`` receives the core reset as
-``rst`` (active high, synchronous) from a top register.
+no word is accepted at an edge where the handler is already in reset. Only
+the synchronizers have asynchronous resets, because no ASAP7 scan flip-flop
+has one. ``nle_slice`` receives the core reset as ``rst`` (active high,
+synchronous) from a top register.
 
 Datapath registers have no reset. Valid bits, state machines, counters, the
 register file, the coefficient store and the slices' coefficient shadow
@@ -84,14 +84,15 @@ Reset          Effect
                (``CTRL``, ``DELAY``, ``ERRSCALE`` and ``LMS``) keep their
                values, so the streams can resume at once with the same
                pairing and alignment. Stream inputs are ignored while the
-               core is in reset. The sample delay memory is not cleared. The configuration handler keeps running
-               and holds ``cfg_req_ready`` low while it sees the core in
-               reset, which it does within 16 ns after ``rst_n`` falls. An
-               access that has not received its response by then is issued
-               again after the core reset ends, so a write takes effect
-               after the reset values are loaded and a read returns the
-               value after the reset. An access whose response was sent
-               earlier had completed, and the reset clears its effect.
+               core is in reset. The sample delay memory is not cleared.
+               The configuration handler keeps running and holds
+               ``cfg_req_ready`` low while it sees the core in reset, which
+               it does within 16 ns after ``rst_n`` falls. An access that
+               has not received its response by then is issued again after
+               the core reset ends, so a write takes effect after the reset
+               values are loaded and a read returns the value after the
+               reset. An access whose response was sent earlier had
+               completed, and the reset clears its effect.
 ``cfg_rst_n``  Clears the configuration handler and, through a reset
                synchronizer of the ``clk`` domain, the configuration
                registers (to their reset values). A partly received packet
@@ -117,6 +118,8 @@ raises ``cfg_req_ready`` once it is idle and sees the core out of reset.
 2.3 Modes
 ---------
 
+The two modes are given in the table below.
+
 =========== ============ ===================================================
 Mode        ``scan_en``  Clocks
 =========== ============ ===================================================
@@ -127,8 +130,8 @@ Mode        ``scan_en``  Clocks
 Scan chains run per clock domain and never mix slice and top flip-flops.
 Each slice has four chains, brought out to the top's scan ports. The top has
 five ``clk`` chains and one ``cfg_clk`` chain (22 chains in all, numbered as
-in ``interface.rst``). No chain ends on the first stage of a synchronizer.
-The clock gates take their test enable from ``scan_en``.
+in the NLE interface, section 1). No chain ends on the first stage of a
+synchronizer. The clock gates take their test enable from ``scan_en``.
 
 3 Data formats
 ==============
@@ -208,9 +211,9 @@ corrected sample z_P        8 bits         sat_8(x_P - D_P), or x_P when correct
 error e_P                   7 bits         sat_7(z_P - k * d_P)
 =========================== ============== ====================================
 
-The widths are the exact ranges over all inputs: S_I lies in -224 to 256 and
-S_Q in -240 to 240, each triple product in -2,048 to 2,032, and a group sum
-of eight terms (group 3 at 22 terms) in -16,384 to 16,256.
+The widths follow from the exact ranges over all inputs. S_I lies in -224
+to 256 and S_Q in -240 to 240, each triple product in -2,048 to 2,032, and a
+group sum of eight terms (group 3 at 22 terms) in -16,384 to 16,256.
 
 The complex product C * R' has the real part C_I R'_I - C_Q R'_Q and the
 imaginary part C_I R'_Q + C_Q R'_I. In the error, *d* is the soft symbol of
@@ -229,8 +232,8 @@ window as zero (section 5.3), so it adds nothing to any product.
 5.1 Latency
 -----------
 
-The latency from ``sym_in`` to ``eq_out`` is fixed at 13 cycles against a
-limit of 14: the soft symbols transferred at ``clk`` edge *n* give the
+The latency from ``sym_in`` to ``eq_out`` is fixed at 13 cycles, against a
+limit of 14. The soft symbols transferred at ``clk`` edge *n* give the
 corrected samples transferred at edge *n* + 13. The register stages are
 counted in the table below. The spare stage is spent only where a timing
 report shows the need.
@@ -239,8 +242,9 @@ report shows the need.
 Stage   Register                                                     Place
 ======= ============================================================ ==========
 1       soft-symbol input register, which also drives ``ovl_*_out``  top, pins
-2       own window, first alignment stage; neighbor input registers  top, spine
-3       own window, second alignment stage; neighbor alignment       top, spine
+2       own window, first alignment stage, and neighbor input        top, spine
+        registers
+3       own window, second alignment stage, and neighbor alignment   top, spine
 4       slice window input register, four copies                     slice
 5       pair products, summed in a group over terms of one *n*       slice
 6       triple products                                              slice
@@ -283,11 +287,12 @@ between may mix the old and the new setting.
 5.3 Neighbor windows and the stream wrap
 ----------------------------------------
 
-The block window has ten symbols, positions -3 to 6: three from the south
-neighbor (its positions 1 to 3), the block's own four and three from the
-north neighbor (its positions 0 to 2). Each block sends its positions 1 to 3
-north on ``ovl_n_out`` and its positions 0 to 2 south on ``ovl_s_out``, from
-the stage-1 register, one cycle after the soft symbols arrive.
+The block window has ten symbols, positions -3 to 6. Three come from the
+south neighbor (its positions 1 to 3), four are the block's own and three
+come from the north neighbor (its positions 0 to 2). Each block sends its
+positions 1 to 3 north on ``ovl_n_out`` and its positions 0 to 2 south on
+``ovl_s_out``, from the stage-1 register, one cycle after the soft symbols
+arrive.
 
 Each side has an alignment setting *a* (``CTRL.ALIGN_N``, ``CTRL.ALIGN_S``)
 of 0, 1 or 2 further register stages after the neighbor input register. For
@@ -339,8 +344,8 @@ stage 3 is valid when the own soft-symbol valid is set, and qualified when
 both neighbor valids are set too. The decimation counter ``gap`` starts at
 zero. In each cycle with a valid window at stage 3:
 
-* if ``gap`` is not zero, it counts down by one and nothing is captured;
-* otherwise, if the unit is idle and the window is qualified, the window is
+* If ``gap`` is not zero, it counts down by one and nothing is captured.
+* Otherwise, if the unit is idle and the window is qualified, the window is
   captured and ``gap`` is loaded with N - 1, where N is ``LMS.DECIMATION``
   (1 to 255).
 
@@ -471,12 +476,12 @@ channels between S1, S2 and S3  10.1 um
 --------
 
 Soft symbols enter on the notch's inner edges near the inner corner, where
-``clk`` and ``rst_n`` also enter. Samples enter on the west edge and corrected samples
-leave on the east edge. The overlap ports are on the north edge above S2 and
-on the south edge below the LMS area. Configuration and scan ports are on the
-north edge above the hub, with ``cfg_clk`` and ``cfg_rst_n``. The slice has all its signal pins on its south
-edge, with the memory at the east end of that edge and the memory pins facing
-the logic.
+``clk`` and ``rst_n`` also enter. Samples enter on the west edge and
+corrected samples leave on the east edge. The overlap ports are on the north
+edge above S2 and on the south edge below the LMS area. Configuration and
+scan ports are on the north edge above the hub, with ``cfg_clk`` and
+``cfg_rst_n``. The slice has all its signal pins on its south edge, with the
+memory at the east end of that edge and the memory pins facing the logic.
 
 9.3 Power
 ---------

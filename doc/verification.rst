@@ -12,7 +12,7 @@ NLE verification plan
 The self-checking testbench ``nle_tb`` drives both clocks, the sample,
 soft-symbol and overlap streams and the configuration packets, and compares
 every output in every cycle with the reference model ``nle_model``. The
-model is written from the specification alone: it keeps its own copy of the
+model is written from the specification alone. It keeps its own copy of the
 kernel term table and takes only ``NLE_TERMS`` from the package. The bench
 reads no internal signal of the design and writes no file. The slice is
 tested where it stands, inside the top. The checkers of section 1.1 are
@@ -165,38 +165,38 @@ The checks below cover what the sign-off command does not measure. Each is
 a make target of ``tests/checks.mk``, ``tests/flat.mk`` or ``eco/eco.mk``
 and has a self-test that must fail on a spoiled input.
 
-===================== ======================================================
-Target                Check
-===================== ======================================================
-``check-scan``        Traces every chain of a stitched netlist and shifts a
-                      pattern through it at 10 ns with the kit's cell
-                      models. Each chain must return the pattern after
-                      exactly its traced length, with its polarity.
-``check-four-state``  Starts every register unknown, asserts both resets
-                      for 20 ns and checks that ``eq_out_valid``,
-                      ``ovl_n_out_valid``, ``ovl_s_out_valid``,
-                      ``cfg_req_ready`` and ``cfg_rsp_valid`` are known from
-                      the third edge after the reset is asserted, with and
-                      without traffic.
-``check-assertions``  Runs every bench run with the checkers of section 1.1
-                      bound into the design, then one run of each
-                      ``tests/cases/assertion_*.patch`` on a copy of the
-                      RTL. The runs of the design must pass, and each
-                      patched run must fail with the message of the
-                      assertion that its header names.
-``check-targets``     SLVT share of cells, cells per level against the
-                      planned sizes of the specification and the slice's
-                      starting utilization.
-``check-flat-timing`` Times the top with the four slices flat, in both
-                      modes at SS, TT and FF, beside the same run with the
-                      slices' timing views. Setup and hold must not be
-                      negative. Writes the clock arrival table by register
-                      group and fails where the slices' and the top's mean
-                      arrivals differ by more than 10 ps.
-``check-flat-timing-  The same on the ECO'd slices in the ECO'd top, with
-eco``                 the updated kit's Liberty and extraction rules.
-``eco-banned``        No banned cell in the ECO'd netlists and DEF.
-``check-floorplan``   Outline, notch share, channels between slices, pin
-                      sides, macro orientation, keep-outs, routing layers,
-                      scan chains and window register copies.
-===================== ======================================================
+========================= ======================================================
+Target                    Check
+========================= ======================================================
+``check-scan``            Traces every chain of a stitched netlist and shifts a
+                          pattern through it at 10 ns with the kit's cell
+                          models. Each chain must return the pattern after
+                          exactly its traced length, with its polarity.
+``check-four-state``      Starts every register unknown, asserts both resets
+                          for 20 ns and checks that ``eq_out_valid``,
+                          ``ovl_n_out_valid``, ``ovl_s_out_valid``,
+                          ``cfg_req_ready`` and ``cfg_rsp_valid`` are known from
+                          the third edge after the reset is asserted, with and
+                          without traffic.
+``check-assertions``      Runs every bench run with the checkers of section 1.1
+                          bound into the design, then one run of each
+                          ``tests/cases/assertion_*.patch`` on a copy of the
+                          RTL. The runs of the design must pass, and each
+                          patched run must fail with the message of the
+                          assertion that its header names.
+``check-targets``         SLVT share of cells, cells per level against the
+                          planned sizes of the specification and the slice's
+                          starting utilization.
+``check-flat-timing``     Times the top with the four slices flat, in both
+                          modes at SS, TT and FF, beside the same run with the
+                          slices' timing views. Setup and hold must not be
+                          negative. Writes the clock arrival table by register
+                          group and fails where the slices' and the top's mean
+                          arrivals differ by more than 10 ps.
+``check-flat-timing-eco`` The same on the ECO'd slices in the ECO'd top, with
+                          the updated kit's Liberty and extraction rules.
+``eco-banned``            No banned cell in the ECO'd netlists and DEF.
+``check-floorplan``       Outline, notch share, channels between slices, pin
+                          sides, macro orientation, keep-outs, routing layers,
+                          scan chains and window register copies.
+========================= ======================================================
