@@ -3,8 +3,17 @@
 # ============================================================================
 
 import os
+import sys
 
 import klayout.db as db
+
+
+# KLayout ends with status 0 on SystemExit with a message, so a failure
+# is written out and ends with status 1.
+def fail(message):
+    sys.stderr.write(f"gds: {message}\n")
+    sys.exit(1)
+
 
 kit = os.environ["PLATFORM_DIR"]
 level = os.environ["FLOW_LEVEL"]
@@ -39,7 +48,7 @@ layout = db.Layout()
 layout.read(f"{stage}/{level}.def", options)
 top = layout.top_cell()
 if top.name != level:
-    raise SystemExit(f"gds: top cell {top.name}, expected {level}")
+    fail(f"top cell {top.name}, expected {level}")
 
 # Every standard cell must have come with drawn shapes from the kit.
 empty = sorted(
@@ -47,7 +56,7 @@ empty = sorted(
     if cell.cell_index() != top.cell_index() and cell.is_empty() and not cell.name.startswith("fakeram")
 )
 if empty:
-    raise SystemExit(f"gds: {len(empty)} cells without layout, {', '.join(empty[:5])}")
+    fail(f"{len(empty)} cells without layout, {', '.join(empty[:5])}")
 
 layout.write(f"{stage}/{level}.gds")
 print(f"gds: {stage}/{level}.gds with {layout.cells()} cells")

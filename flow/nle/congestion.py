@@ -83,7 +83,9 @@ with open(segments_file) as file:
 
 lengths = [end - start for layer in layers for start, end, y in spans[layer]]
 if not lengths:
-    sys.exit("congestion: no horizontal M4 or M6 wire in %s" % segments_file)
+    # KLayout ends with status 0 on SystemExit with a message.
+    sys.stderr.write("congestion: no horizontal M4 or M6 wire in %s\n" % segments_file)
+    sys.exit(1)
 # Gcells at the die's edge are cut short, so their centres are off the grid
 # and the usual length is taken as the gcell.
 gcell = collections.Counter(lengths).most_common(1)[0][0]
