@@ -281,18 +281,28 @@ top's outline. The kit's technology LEF has it commented out. A reader
 without it drops the ``OVERLAP`` shapes, and keeps the other blockages
 because that layer is written last.
 
-The table below compares the levels before and after the ECO. Its figures
-are taken from the release run.
+The table below compares the levels before and after the ECO, from the
+release run. The chip takes the ECO'd views. Every memory figure rests on
+the memories' typical-only views, so the memories' timing, power and drop
+are estimates.
 
-========================================== ============= ================= ========= ==========
+========================================== ============= ================= ========= ===========
 Figure                                     ``nle_slice`` ``nle_slice_eco`` ``nle``   ``nle_eco``
-========================================== ============= ================= ========= ==========
-Cells (no taps or fill)
-Setup slack, SS (ps)
-Hold slack, FF (ps)
-Power (mW)
-Clock latency at the slice pins, SS (ps)
-========================================== ============= ================= ========= ==========
+========================================== ============= ================= ========= ===========
+Cells (no taps or fill)                    27,983        34,807            20,629    22,561
+Setup slack, SS (ps)                       +44.6         +41.7             +58.3     +43.5
+Hold slack, FF (ps)                        +12.1         +12.6             +10.0     +10.9
+Power (mW)                                 16.6          19.4              95.7      107.4
+Slice insertion delay, SS (ps)             139.8         142.7             n/a       n/a
+Clock arrival at the slice pins, SS (ps)   n/a           n/a               165-170   166-171
+========================================== ============= ================= ========= ===========
+
+The ECO replaces 3,599 banned instances in the slice and 2,064 in the top,
+and its setup repair under the raised wire capacitance adds 6,349 buffers
+in the slice and 1,152 in the top. The slice's insertion delay rises by
+2.9 ps, and the top keeps its delay chain as routed, so the slices'
+registers stay within 3.3 ps of the top's at every corner after the ECO.
+The top's power counts each slice at its own run's figure.
 
 10 Pin order
 ============

@@ -610,6 +610,25 @@ outline, pins and memory placement, and one slice ECO serves all four
 instances. Many banned functions exist only below unit drive, so the ECO
 restructures them, and equivalence checking proves the result.
 
+Each banned instance is replaced by the first of the rules below that
+applies. The new cells take the threshold voltage of the cell that they
+replace, and LVT where that cell would be banned.
+
+1. A gate whose function the kit also has at unit drive takes that cell
+   (``AOI21xp33`` becomes ``AOI21x1``).
+2. A banned SLVT inverter or buffer takes its LVT twin, which has the same
+   layout, so that its wires stay.
+3. Any other banned function is rebuilt beside the old place from allowed
+   cells, most often its non-inverting form and an inverter (``AOI322xp5``
+   becomes ``AO322x2`` and ``INVx1``). ``OAI322xp33`` becomes ``OR2x2``,
+   ``OA22x2`` and ``OAI21x1``, so that no input passes more than two
+   stages.
+
+The ECO then repairs timing under the raised capacitance with the flow's
+margins and with SLVT only for the paths that are still late without it
+(slice), or as the top's own flow does (top), and routes the changed nets
+again.
+
 12 RTL freeze
 =============
 

@@ -28,6 +28,10 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 12    nle         sign-off PASS     +59.1      0      +2.1       0          0      3,005 um2   ``nle_signoff``
 13    nle         ECO PASS          +43.3      0      +5.0       0          0      3,492 um2   ``nle_eco``
 14    nle         detailed route    +47.7      0      +3.0       0          0      n/a         ``top_notch_pins``
+15    nle         flat timing FAIL  +33.8      0      -7.5       n/a        n/a    n/a         ``top_clock_balance``
+16    nle         final stage       +49.0      0      +10.9      0          0      n/a         ``top_clock_balance``
+17    nle         sign-off PASS     +33.2      0      +7.2       0          0      2,789 um2   ``top_overlap_budget``
+18    nle         ECO route FAIL    -80.7      n/a    +11.4      0          0      n/a         ``top_overlap_budget``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -36,4 +40,9 @@ top with the denser M5 straps over the snapshot memories, judged for slack,
 clocks, electrical limits and drop (1.12%). The top's cell area excludes the
 slices. Run 14 is the top routed again with the narrower rule for the
 router's markers at the notch pins. Its figures are the route stage's own,
-and its DRC count leaves out those 134 markers.
+and its DRC count leaves out those 134 markers. Run 15 is the flat timing
+check on the hierarchy of runs 7 and 12, whose hold figure is the flat one
+at SS. Run 16 is the top with the balanced clock tree and without the
+placer's kept buffers, from the flow's own reports. Runs 17 and 18 are the
+top with an overlap output budget of 250 ps and its ECO, which was taken
+back.
