@@ -9,7 +9,7 @@ NLE release 1.0
 1 Contents
 ==========
 
-Release 1.0 is the commit of this repository that the README names. It holds the
+Release 1.0 is commit ``e542bb1`` of this repository. It holds the
 RTL of both levels with its testbench and reference model, the constraints
 of each mode, the flow library and the layout scripts of the slice and the
 top, the pin scripts, the kit-update ECO scripts, the sign-off
@@ -29,8 +29,9 @@ GDS, took both through the kit-update ECO, ran the sign-off command once on
 each of ``nle_slice``, ``nle``, ``nle_slice_eco`` and ``nle_eco`` with the
 release bars, and ran the own checks of both levels (floorplan, scan shift,
 four-state, bound assertions, targets, banned cells, and flat timing with
-the clock balance before and after the ECO). Its verdicts and figures are in
-``runs/release_1_0.rst``, and the README's table gives its figures.
+the clock balance before and after the ECO). All four runs gave SIGNOFF
+PASS and every own check passed, in 62.5 minutes. The verdicts and figures
+are in ``runs/release_1_0.rst``, and the README's table gives them.
 
 3 Open items
 ============

@@ -32,6 +32,10 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 16    nle         final stage       +49.0      0      +10.9      0          0      n/a         ``top_clock_balance``
 17    nle         sign-off PASS     +33.2      0      +7.2       0          0      2,789 um2   ``top_overlap_budget``
 18    nle         ECO route FAIL    -80.7      n/a    +11.4      0          0      n/a         ``top_overlap_budget``
+19    nle_slice   release PASS      +44.6      0      +12.1      0          0      3,570 um2   ``release_1_0``
+20    nle         release PASS      +58.3      0      +10.0      0          0      2,803 um2   ``release_1_0``
+21    nle_slice   ECO release PASS  +41.7      0      +12.6      0          0      4,421 um2   ``release_1_0``
+22    nle         ECO release PASS  +43.5      0      +10.9      0          0      3,108 um2   ``release_1_0``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -45,4 +49,6 @@ check on the hierarchy of runs 7 and 12, whose hold figure is the flat one
 at SS. Run 16 is the top with the balanced clock tree and without the
 placer's kept buffers, from the flow's own reports. Runs 17 and 18 are the
 top with an overlap output budget of 250 ps and its ECO, which was taken
-back.
+back. Runs 19 to 22 are the release run of commit ``e542bb1``, from a fresh
+clone, whose figures equal those of the closure's whole runs on the same
+files.
