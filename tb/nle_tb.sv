@@ -1995,8 +1995,7 @@ module nle_tb;
     rsp_backpressure = 0;
     quiet_streams();
 
-    // Each reset alone: the core reset restores every register, the
-    // configuration reset none
+    // Each reset alone, every register read against the model
     set_registers();
     core_reset_pulse(RESET_NS);
     read_all_registers();
