@@ -73,7 +73,8 @@
       "+test=decimation +seed=7",
       "+test=coefficients +seed=8",
       "+test=review +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=errscale +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -443,6 +443,21 @@ module nle_tb;
   // Accepted snapshots that may or may not have counted
   longint accept_maybe [$];
 
+  // ERRSCALE writes: the value on its way, the value before the last one and
+  // the first soft-symbol edge that must see the last one
+  bit     scale_write_on = 0;
+  int     scale_written  = 0;
+  int     scale_before   = 0;
+  longint scale_settled  = 0;
+
+  // Snapshots of the filling buffer: corrected samples seen at eq_out and
+  // the other ERRSCALE that the error may have used (-1 for none)
+  logic [127:0]  snapshot_observed [BUFFER_SIZE];
+  int            snapshot_other    [BUFFER_SIZE];
+  coefficients_t scale_outcomes    [$];
+  int            mixed_snapshots   [$];
+  int            scale_outputs = 0;
+
   // Engine activity as seen through STATUS.LMS_BUSY
   bit     busy_maybe;
   bit     busy_seen;
@@ -481,6 +496,7 @@ module nle_tb;
     core_reset_acts();
     config_reset_acts();
     core_reset_done = 0;
+    foreach (snapshot_other[address]) snapshot_other[address] = -1;
   end
 
   function automatic void collect_sticky_events();
@@ -542,6 +558,7 @@ module nle_tb;
         if (checkable) begin
           expected = model.expected_output(sample_in, window);
           checked_outputs++;
+          if (model.corr_en && (scale_write_on || n < scale_settled)) scale_outputs++;
           if (eq_out_data !== expected)
             fail($sformatf("eq_out_data %h, expected %h (soft symbols of edge %0d)", eq_out_data, expected, n));
         end else if ($isunknown(eq_out_data)) begin
@@ -572,14 +589,102 @@ module nle_tb;
       end
     end
 
+    if (model.pending && model.pending_edge + OUTPUT_LATENCY == e) begin
+      snapshot_observed[model.pending_address] = eq_out_data;
+      snapshot_other[model.pending_address]    = other_scale(n);
+    end
     if (model.observe_output(e, eq_out_data)) engine_handed(e);
   endtask
+
+  // A change of ERRSCALE reaches every position within 16 cycles after the
+  // response, so the error of a snapshot taken from the request on until
+  // then may use either setting.
+  function automatic int other_scale(longint n);
+    if (scale_write_on && scale_written != model.err_scale) return scale_written;
+    if (!scale_write_on && n < scale_settled && scale_before != model.err_scale) return scale_before;
+    return -1;
+  endfunction
+
+  // A buffer with such snapshots ends in one of the coefficient sets that
+  // each choice of setting per snapshot gives. Every coefficient is then one
+  // of its values in these sets, and after the read-back all eight must
+  // belong to one set.
+  localparam int MIXED_MAX = 8;
+
+  function automatic void judge_mixed_buffer();
+    int          mixed [$];
+    int          position;
+    bit          known;
+    bit          seen;
+    group_sums_t scaled;
+    complex_t    other_error [2];
+    complex_t    other_step  [BUFFER_SIZE][COEFFICIENT_COUNT];
+    coefficients_t value;
+
+    for (int address = 0; address < BUFFER_SIZE; address++) begin
+      if (snapshot_other[address] >= 0) mixed.push_back(address);
+    end
+    mixed_snapshots.push_back(mixed.size());
+    scale_outcomes.delete();
+    if (mixed.size() == 0) return;
+    if (mixed.size() > MIXED_MAX) begin
+      fail($sformatf("%0d snapshots of one buffer around ERRSCALE writes", mixed.size()));
+      return;
+    end
+    known = 1;
+    for (int index = 0; index < COEFFICIENT_COUNT; index++) known &= model.coef_state[index] == COEF_ADAPTING;
+    if (!known) return;
+
+    foreach (mixed[item]) begin
+      position = mixed[item] % POSITIONS;
+      scaled   = scaled_sums(position_window(model.buffer_window[mixed[item]], position));
+      for (int polarization = 0; polarization < 2; polarization++) begin
+        other_error[polarization] = error(snapshot_observed[mixed[item]][32*position +: 32],
+                                          model.buffer_window[mixed[item]][48 + 16*position +: 16],
+                                          snapshot_other[mixed[item]], polarization);
+      end
+      for (int index = 0; index < COEFFICIENT_COUNT; index++)
+        other_step[mixed[item]][index] = lms_step(other_error[index % 2], scaled[index], model.step);
+    end
+
+    for (int choice = 0; choice < (1 << mixed.size()); choice++) begin
+      for (int index = 0; index < COEFFICIENT_COUNT; index++) value[index] = model.trace[index][0];
+      for (int address = 0; address < BUFFER_SIZE; address++) begin
+        int item;
+        item = -1;
+        foreach (mixed[candidate]) if (mixed[candidate] == address) item = candidate;
+        for (int index = 0; index < COEFFICIENT_COUNT; index++) begin
+          if (item >= 0 && choice[item]) value[index] = lms_apply(value[index], other_step[address][index]);
+          else value[index] = lms_apply(value[index], model.steps[index][address]);
+        end
+      end
+      seen = 0;
+      foreach (scale_outcomes[outcome]) seen |= scale_outcomes[outcome] == value;
+      if (!seen) scale_outcomes.push_back(value);
+    end
+
+    for (int index = 0; index < COEFFICIENT_COUNT; index++) begin
+      model.coef_state[index] = COEF_CHOICES;
+      model.choices[index].delete();
+      foreach (scale_outcomes[outcome]) model.choices[index].push_back(scale_outcomes[outcome][index]);
+    end
+  endfunction
+
+  function automatic void check_scale_outcome();
+    bit found;
+    if (scale_outcomes.size() == 0) return;
+    found = 0;
+    foreach (scale_outcomes[outcome]) found |= model.coefficients_known() && scale_outcomes[outcome] == model.coef;
+    if (!found) fail("read-back coefficients match no choice of ERRSCALE per snapshot");
+    scale_outcomes.delete();
+  endfunction
 
   real buffer_error_power [$];
 
   function automatic void engine_handed(longint e);
     real power;
     complex_t value;
+    judge_mixed_buffer();
     power = 0.0;
     for (int address = 0; address < BUFFER_SIZE; address++) begin
       for (int polarization = 0; polarization < 2; polarization++) begin
@@ -957,8 +1062,14 @@ module nle_tb;
       value   = queued_value.pop_front();
       header  = {write, 23'($urandom), 8'(address)};
 
-      if (write && data_register(address)) config_in_flight++;
+      // ERRSCALE enters only the error, never eq_out, so its writes leave
+      // the outputs judged.
+      if (write && data_register(address) && address != ADDRESS_ERRSCALE) config_in_flight++;
       if (write && coef_register(address)) coef_in_flight++;
+      if (write && address == ADDRESS_ERRSCALE) begin
+        scale_write_on = 1;
+        scale_written  = value[3:0];
+      end
       swaps_before  = swap_count;
       engine_before = model.engine_running;
 
@@ -1003,9 +1114,14 @@ module nle_tb;
         end
       end
 
-      if (write && data_register(address)) begin
+      if (write && data_register(address) && address != ADDRESS_ERRSCALE) begin
         config_in_flight--;
         last_config_edge = edge_count;
+      end
+      if (write && address == ADDRESS_ERRSCALE) begin
+        scale_write_on = 0;
+        scale_before   = model.err_scale;
+        scale_settled  = edge_count + SETTLE_EDGES;
       end
       if (write && coef_register(address)) begin
         coef_in_flight--;
@@ -1904,6 +2020,86 @@ module nle_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // ERRSCALE changed while snapshots are captured
+  // --------------------------------------------------------------------------
+
+  task automatic wait_fill(int target);
+    longint limit;
+    limit = edge_count + 4000;
+    while (model.fill < target && edge_count < limit) @(posedge clk);
+  endtask
+
+  // One buffer after the writes of its setup, read back once the engine has
+  // finished. A clean buffer has no snapshot near a write and must match the
+  // model exactly, a mixed one must hold at least one.
+  typedef enum int {BUFFER_CLEAN, BUFFER_MIXED, BUFFER_EITHER} buffer_kind_t;
+
+  task automatic errscale_buffer(buffer_kind_t kind);
+    wait_buffers(1);
+    if (mixed_snapshots.size() == 0) begin
+      fail("no buffer was handed");
+    end else if (kind == BUFFER_CLEAN && mixed_snapshots[$] != 0) begin
+      fail($sformatf("buffer meant to be clean has %0d snapshots near an ERRSCALE write", mixed_snapshots[$]));
+    end else if (kind == BUFFER_MIXED && mixed_snapshots[$] == 0) begin
+      fail("buffer meant to straddle an ERRSCALE write has no snapshot near it");
+    end
+    if (kind == BUFFER_CLEAN && !(model.engine_running && model.coef_state[0] == COEF_ADAPTING))
+      fail("clean buffer started from coefficients that the model does not know");
+    wait_engine();
+    read_coefficients();
+    check_scale_outcome();
+  endtask
+
+  task automatic test_errscale();
+    string buffers;
+
+    channel_coef  = random_coefficients(1500);
+    channel_scale = 4;
+    channel_noise = 2;
+    symbol_mode   = SYMBOLS_QAM;
+    sample_mode   = SAMPLES_CHANNEL;
+    write_delay(31);
+    write_coefficients(random_coefficients(3000));
+    reg_write(ADDRESS_ERRSCALE, 4);
+    reg_write(ADDRESS_LMS, lms_word(32, 7));
+    reg_write(ADDRESS_CTRL, ctrl_word(0, 1, 1, 1));
+    traffic_on = 1;
+
+    // Correction off: a change in mid-buffer, then a clean buffer
+    wait_fill(20);
+    reg_write(ADDRESS_ERRSCALE, 11);
+    errscale_buffer(BUFFER_MIXED);
+    wait_fill(4);
+    read_register(ADDRESS_ERRSCALE);
+    errscale_buffer(BUFFER_CLEAN);
+
+    // A change at the last snapshot of a buffer, which may reach the first
+    // of the next
+    wait_fill(63);
+    reg_write(ADDRESS_ERRSCALE, 1);
+    errscale_buffer(BUFFER_MIXED);
+    errscale_buffer(BUFFER_EITHER);
+    errscale_buffer(BUFFER_CLEAN);
+
+    // Correction on, two changes in one buffer, then a clean buffer
+    reg_write(ADDRESS_CTRL, ctrl_word(1, 1, 1, 1));
+    errscale_buffer(BUFFER_CLEAN);
+    wait_fill(12);
+    reg_write(ADDRESS_ERRSCALE, 15);
+    wait_fill(40);
+    reg_write(ADDRESS_ERRSCALE, 6);
+    errscale_buffer(BUFFER_MIXED);
+    errscale_buffer(BUFFER_CLEAN);
+
+    buffers = "";
+    foreach (mixed_snapshots[index]) buffers = {buffers, $sformatf(" %0d", mixed_snapshots[index])};
+    $display("ERRSCALE run: snapshots near a write in each buffer:%s", buffers);
+    $display("ERRSCALE run: %0d corrected outputs compared while a change was on its way", scale_outputs);
+    if (scale_outputs == 0) fail("no corrected output was compared around an ERRSCALE write");
+    quiet_streams();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
 
@@ -2028,6 +2224,7 @@ module nle_tb;
       "coefficients": test_coefficients();
       "review":       test_review();
       "registers":    test_registers();
+      "errscale":     test_errscale();
       default:        fail({"unknown test ", test_name});
     endcase
   endtask

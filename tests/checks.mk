@@ -9,9 +9,11 @@ SIMULATE_BENCH ?= tools/simulate.sh
 
 export SIMULATE
 
-.PHONY: checks check-scan check-four-state check-four-state-netlist check-assertions check-targets check-slice-stage
+.PHONY: checks check-scan check-four-state check-four-state-netlist check-power-up check-assertions check-bench-cases
+.PHONY: check-banned-cells check-targets check-slice-stage
 
-checks: check-scan check-four-state check-four-state-netlist check-assertions check-targets
+checks: check-scan check-four-state check-four-state-netlist check-power-up check-assertions check-bench-cases \
+        check-banned-cells check-targets
 
 # ----------------------------------------------------------------------------
 # Databases and netlists of a level
@@ -70,6 +72,17 @@ check-four-state: $(CELL_MODELS)
 check-four-state-netlist: $(LEVEL_INPUTS) $(CELL_MODELS)
 	$(FOUR_STATE) $(addprefix --netlist ,$(LEVEL_NETLISTS)) --folder $(CHECK_LEVEL)/four_state
 
+# Adaptation from power-up, with the sample memories unknown and capture
+# starting before the delay line has been written through. RTL only. Each
+# run's plusargs are joined by commas.
+POWER_UP_RUNS := +seed=1 +seed=2,+delay=239,+correction,+gaps +seed=3,+delay=97,+correction
+
+check-power-up: $(CELL_MODELS)
+	python3 tests/four_state.py --rtl rtl/nle.f --models rtl/models.f --cells $(CELL_MODELS) \
+	    --bench tb/nle_model.sv --bench tests/power_up_tb.sv --top power_up_tb --simulator $(SIMULATE_BENCH) \
+	    $(addprefix --run ,$(POWER_UP_RUNS)) $(addprefix --patch ,$(wildcard tests/cases/power_up_*.patch)) \
+	    --folder $(CHECKS)/rtl/power_up
+
 # ----------------------------------------------------------------------------
 # Bound checkers
 # ----------------------------------------------------------------------------
@@ -82,6 +95,27 @@ check-assertions: $(CELL_MODELS)
 	python3 tests/assertions.py --rtl rtl/nle.f --models rtl/models.f --design designs/nle.json \
 	    $(addprefix --checker ,$(BOUND_CHECKERS)) --cells $(CELL_MODELS) --simulator $(SIMULATE_BENCH) \
 	    $(addprefix --patch ,$(wildcard tests/cases/assertion_*.patch)) --folder $(CHECKS)/rtl/assertions
+
+# ----------------------------------------------------------------------------
+# Bench cases
+# ----------------------------------------------------------------------------
+
+# Each case is a deliberate bug in a copy of the RTL that the bench run
+# named in its header must catch, while the same run passes on the design.
+check-bench-cases: $(CELL_MODELS)
+	python3 tests/bench_cases.py --rtl rtl/nle.f --models rtl/models.f --design designs/nle.json \
+	    --cells $(CELL_MODELS) --simulator $(SIMULATE_BENCH) \
+	    $(addprefix --patch ,$(wildcard tests/cases/bench_*.patch)) --folder $(CHECKS)/rtl/bench_cases
+
+# ----------------------------------------------------------------------------
+# Banned cells
+# ----------------------------------------------------------------------------
+
+# The kit update's lists against the cells that the rules of the
+# specification select in the installed kit
+check-banned-cells:
+	python3 tests/banned_cells.py --kit $(PLATFORM_DIR) --list doc/spec.rst --list eco/kit_update.py \
+	    $(addprefix --spoiled ,$(wildcard tests/cases/banned_cells_*))
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 BENCH = "four_state_tb"
-RUNS = [["+seed=1"], ["+traffic", "+seed=1"], ["+traffic", "+seed=2"]]
+RUNS = ["+seed=1", "+traffic +seed=1", "+traffic +seed=2"]
 SIMULATION_TIMEOUT_S = 1800
 
 
@@ -38,14 +38,14 @@ def sources(rtl, models, netlists):
     return models + kept + netlists
 
 
-def run(simulator, files, cells, bench, folder, plusargs):
+def run(simulator, files, cells, bench, top, folder, plusargs):
     os.makedirs(folder, exist_ok=True)
     listing = os.path.join(folder, "sources.f")
     with open(listing, "w") as handle:
-        handle.write("\n".join(files + [bench]) + "\n")
+        handle.write("\n".join(files + bench) + "\n")
     name = "_".join(argument.strip("+").replace("=", "") for argument in plusargs)
     log = os.path.join(folder, name + ".log")
-    command = [simulator, BENCH, listing, cells] + plusargs
+    command = [simulator, top, listing, cells] + plusargs
     with open(log, "w") as handle:
         try:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=SIMULATION_TIMEOUT_S)
@@ -61,11 +61,12 @@ def run(simulator, files, cells, bench, folder, plusargs):
     return "broken", "%s (exit %d)" % (verdicts[0], result.returncode)
 
 
-def run_all(simulator, files, cells, bench, folder):
+def run_all(simulator, files, cells, bench, top, folder, runs):
     """The outcome of each run."""
     outcomes = []
-    for plusargs in RUNS:
-        outcome, detail = run(simulator, files, cells, bench, folder, plusargs)
+    for entry in runs:
+        plusargs = entry.replace(",", " ").split()
+        outcome, detail = run(simulator, files, cells, bench, top, folder, plusargs)
         print("  %-22s %s" % (" ".join(plusargs), detail))
         outcomes.append(outcome)
     return outcomes
@@ -91,13 +92,16 @@ def main():
     parser.add_argument("--models", required=True, help="file list of the memory models")
     parser.add_argument("--netlist", action="append", default=[])
     parser.add_argument("--cells", required=True)
-    parser.add_argument("--bench", required=True)
+    parser.add_argument("--bench", action="append", required=True, help="bench files, the top one last")
+    parser.add_argument("--top", default=BENCH, help="bench module")
+    parser.add_argument("--run", action="append", default=[], help="plusargs of one run, joined by commas")
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--folder", required=True)
     parser.add_argument("--patch", action="append", default=[])
     arguments = parser.parse_args()
 
-    inputs = [arguments.rtl, arguments.models, arguments.bench, arguments.cells] + arguments.netlist + arguments.patch
+    inputs = [arguments.rtl, arguments.models, arguments.cells] + arguments.bench + arguments.netlist + arguments.patch
+    runs = arguments.run or RUNS
     missing = [file for file in inputs if not os.path.isfile(file)]
     if not missing:
         rtl = read_list(arguments.rtl)
@@ -110,7 +114,7 @@ def main():
     # Runs of the design as built
     print("four state: %s" % (" ".join(arguments.netlist) or "RTL"))
     files = sources(rtl, models, arguments.netlist)
-    outcomes = run_all(arguments.simulator, files, arguments.cells, arguments.bench, arguments.folder)
+    outcomes = run_all(arguments.simulator, files, arguments.cells, arguments.bench, arguments.top, arguments.folder, runs)
     passed = all(outcome == "pass" for outcome in outcomes)
 
     # Self-test on patched RTL
@@ -125,7 +129,7 @@ def main():
             print("  %s" % error)
             spoiled_passes += 1
             continue
-        outcomes = run_all(arguments.simulator, models + copy, arguments.cells, arguments.bench, folder)
+        outcomes = run_all(arguments.simulator, models + copy, arguments.cells, arguments.bench, arguments.top, folder, runs)
         caught = "fail" in outcomes and "broken" not in outcomes
         print("  %s" % ("failed as it must" if caught else "not caught"))
         spoiled_passes += not caught
