@@ -11,9 +11,20 @@ set sdc_cfg_clk_period 4000
 set sdc_sample_in       490
 set sdc_symbol_in       390
 set sdc_overlap_in      350
-set sdc_overlap_out     350
 set sdc_sample_out      440
 set sdc_config         1800
+
+# An overlap output drives the neighbor's input over a direct link, so it
+# must reach its pin within the neighbor's 350 ps input budget less the
+# longest link (86 ps, a fold) and the clock skew allowed between neighbor
+# blocks (25 ps), which gives 239 ps and is taken as 230. For the neighbor's
+# hold it must not leave earlier than that skew. Both delays are set so that
+# the required time at the pin equals the budget after the clock
+# uncertainty.
+set sdc_overlap_time    230
+set sdc_block_skew       25
+set sdc_overlap_out     [expr {$sdc_clk_period - $sdc_overlap_time - 30}]
+set sdc_overlap_out_min [expr {8 - $sdc_block_skew}]
 
 # The scan ports have no budget of their own at speed. The tester drives and
 # samples them close to the block, so they get a fifth of the core period

@@ -66,10 +66,10 @@ set_input_delay {*}$clk_arrival -max $sdc_symbol_in [get_ports {sym_in_valid sym
 set_input_delay {*}$clk_arrival -min 0              [get_ports {sym_in_valid sym_in_data[*]}]
 
 # Overlap with the neighbor blocks
-set_input_delay  {*}$clk_arrival -max $sdc_overlap_in  [get_ports {ovl_n_in_* ovl_s_in_*}]
-set_input_delay  {*}$clk_arrival -min 0                [get_ports {ovl_n_in_* ovl_s_in_*}]
-set_output_delay {*}$clk_arrival -max $sdc_overlap_out [get_ports {ovl_n_out_* ovl_s_out_*}]
-set_output_delay {*}$clk_arrival -min 0                [get_ports {ovl_n_out_* ovl_s_out_*}]
+set_input_delay  {*}$clk_arrival -max $sdc_overlap_in      [get_ports {ovl_n_in_* ovl_s_in_*}]
+set_input_delay  {*}$clk_arrival -min 0                    [get_ports {ovl_n_in_* ovl_s_in_*}]
+set_output_delay {*}$clk_arrival -max $sdc_overlap_out     [get_ports {ovl_n_out_* ovl_s_out_*}]
+set_output_delay {*}$clk_arrival -min $sdc_overlap_out_min [get_ports {ovl_n_out_* ovl_s_out_*}]
 
 # Corrected samples
 set_output_delay {*}$clk_arrival -max $sdc_sample_out [get_ports {eq_out_valid eq_out_data[*]}]

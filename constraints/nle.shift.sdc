@@ -12,6 +12,7 @@ set sdc_sample_in       3000
 set sdc_symbol_in       3000
 set sdc_overlap_in      3000
 set sdc_overlap_out     3000
+set sdc_overlap_out_min  0
 set sdc_sample_out      3000
 set sdc_config          3000
 set sdc_scan_in         3000

@@ -241,7 +241,8 @@ report shows the need.
 ======= ============================================================ ==========
 Stage   Register                                                     Place
 ======= ============================================================ ==========
-1       soft-symbol input register, which also drives ``ovl_*_out``  top, pins
+1       soft-symbol input register, and the overlap output registers top, pins
+        beside the overlap pins
 2       own window, first alignment stage, and neighbor input        top, spine
         registers
 3       own window, second alignment stage, and neighbor alignment   top, spine
@@ -291,8 +292,10 @@ The block window has ten symbols, positions -3 to 6. Three come from the
 south neighbor (its positions 1 to 3), four are the block's own and three
 come from the north neighbor (its positions 0 to 2). Each block sends its
 positions 1 to 3 north on ``ovl_n_out`` and its positions 0 to 2 south on
-``ovl_s_out``, from the stage-1 register, one cycle after the soft symbols
-arrive.
+``ovl_s_out``, one cycle after the soft symbols arrive. Each overlap output
+has a stage-1 register of its own, which takes the soft symbols from the
+pins in the same cycle as the soft-symbol input register and stands beside
+the overlap pins (sections 5.1 and 9.5).
 
 Each side has an alignment setting *a* (``CTRL.ALIGN_N``, ``CTRL.ALIGN_S``)
 of 0, 1 or 2 further register stages after the neighbor input register. For
@@ -448,13 +451,16 @@ and carries the horizontal buses on M4 and M6. The short arm east of S0 holds
 snapshot capture, the LMS engine and the four snapshot memories.
 
 The spine is sized from its worst point, east of the window alignment, where
-it carries about 490 wires: a window half (129), the samples of S2 and S3
+it carries a window half (129), the samples of S2 and S3
 (64), the corrected samples of S0 and S1 (66), the error select (29), the
-coefficient bus (69), the controls (16), the north overlap ports (98) and the
-scan chains of S2 and S3 (16). Only M4 and M6 count, because M2 carries the
-rails and the pins of the spine's own cells. A 30 um spine has about 1,090
-tracks on M4 and M6 (625 and 468) before the straps and about 950 after, so
-the buses use about 52% of them, against a limit of 70%.
+coefficient bus (69), the controls (16) and the scan chains of S2 and S3
+(16), about 390 wires. The overlap ports stand near the west edge (section
+9.5), so their 196 wires and the 97 soft-symbol wires that feed the overlap
+output registers run in the spine west of the window alignment, where the
+count is lower. Only M4 and M6 count, because M2 carries the rails and the
+pins of the spine's own cells. A 30 um spine has about 1,090 tracks on M4
+and M6 (625 and 468) before the straps and about 950 after, so the buses
+use at most about 52% of them, against a limit of 70%.
 
 The sizes follow from the synthesized slice. Its core is sized for 46% of
 its area at an aspect ratio of 1.33, and the top's sizes are derived in its
@@ -477,10 +483,11 @@ channels between S1, S2 and S3  10.1 um
 
 Soft symbols enter on the notch's inner edges near the inner corner, where
 ``clk`` and ``rst_n`` also enter. Samples enter on the west edge and
-corrected samples leave on the east edge. The overlap ports are on the north
-edge above S2 and on the south edge below the LMS area. Configuration and
-scan ports are on the north edge above the hub, with ``cfg_clk`` and
-``cfg_rst_n``. The slice has all its signal pins on its south edge, with the
+corrected samples leave on the east edge. The overlap ports are on M7, on
+the north edge above the hub and on the south edge below S0, between 1 and
+41 um from the west edge. Each north overlap pin stands at the same x as its
+south partner (section 9.5). Configuration and scan ports are on the north
+edge above the hub, on M5, with ``cfg_clk`` and ``cfg_rst_n``. The slice has all its signal pins on its south edge, with the
 memory at the east end of that edge and the memory pins facing the logic.
 
 9.3 Power
@@ -527,6 +534,73 @@ buffers stand at its 636 pins. The planned size is therefore 28,000 cells for
 a slice, 20,600 of the top's own and 132,600 in all, and the size checks
 hold the final stage to these figures, each level within 20% and the total
 within 10%.
+
+9.5 Chip arrangement and overlap links
+--------------------------------------
+
+The 32 blocks stand in two columns of 16 and form the ring of section 5.3.
+Column A holds blocks 0 to 15 unrotated, block *b* + 1 north of block *b*.
+Column B holds blocks 16 to 31 rotated by 180 degrees, west of column A,
+block *b* + 1 south of block *b*. Blocks 15 and 16 then stand side by side
+at the top of the columns, and blocks 31 and 0 at the bottom, where the
+ring's wrap runs. The alignment settings of section 5.3 stay as they are,
+because every link, the wrap included, is a direct connection.
+
+The blocks of a column stand 8.03 um apart, so that their pitch is 200 um,
+four bump pitches, and every block of a column sees the bump array at the
+same offset. The channel between two blocks carries the configuration and
+scan wires to the north edge above the hub of the lower block, whose pins
+the short arm of the block above would otherwise cover. The sample edges of
+the two columns face each other across a channel of 90 um, which carries
+the sample buses (129 wires a block, fed from both ends of the columns).
+
+Inside a column every link crosses the 8.03 um channel straight on M7. The
+overlap pins of both edges take the same tracks, so that ``ovl_n_out`` of
+block *b* faces ``ovl_s_in`` of block *b* + 1 and ``ovl_s_out`` of block
+*b* + 1 faces ``ovl_n_in`` of block *b*, bit by bit. Such a link is 9 um
+long with the pins, 1.6 fF, and its delay is below 0.2 ps at SS and FF.
+
+The two turns of the ring are fold links. Under the rotation a pin at
+x = *p* from the west edge in one block faces the pin of the same bit at *p*
+in the other, mirrored about the 90 um channel, so each fold wire is
+90 + 2\ *p* + 4 um long, at most 176 um with the pins within 41 um of the
+west edge. The chip drives each fold wire on M6 from one
+``BUFx12f_ASAP7_75t_R`` beside the sending pin. The table below gives the
+fold link's delay from the sending pin to the receiving pin with the kit's
+wire resistance and capacitance, and the extra delay of the receiving
+block's input buffer under the slower slew at its pin, against the slew of
+a ``BUFx2_ASAP7_75t_R`` beside the pin.
+
+====== ============= ========== ================ ===========
+Corner Repeater (ps) Wire (ps)  Receiver (ps)    Total (ps)
+====== ============= ========== ================ ===========
+SS     30.7          30.2       25.2             86.1
+FF     16.2          28.4       17.1             61.7
+====== ============= ========== ================ ===========
+
+Each end of a link allows 350 ps outside the block. The chip keeps the
+``clk`` pins of neighbor blocks within 25 ps of each other, and each
+block's registers see the mean arrival that its Liberty view gives. An
+overlap output must therefore reach its pin within 350 - 86 - 25 = 239 ps
+of the mean clock arrival at SS, taken as 230 ps. For the neighbor's hold,
+whose input budget starts at 0 ps, the earliest overlap output must leave
+no sooner than the 25 ps of skew less the shortest link, which is 25 ps at
+FF. The top's functional constraints hold ``ovl_n_out`` and ``ovl_s_out``
+to both figures. The inputs keep the 350 ps budget and 0 ps at the
+earliest.
+
+S0 stands against the south edge, so the overlap output registers of the
+south edge stand in the 7 um strip between S0 and the spine, and those of
+the north edge in the hub beside the north edge. The placement script puts
+each under its pin before the rest of the logic is placed.
+
+The link check of the project times both link kinds between two blocks
+from the hand-off views, in both directions, with setup at SS and hold at
+FF, the clock skew at its worst sign, and the clock uncertainties of 30 ps
+for setup and 8 ps for hold. The drop analysis of section 9.3 is made at
+one offset of the bump array, which the blocks of column A share. Column B
+sees the array rotated, and its offset follows from the chip's choice of
+its place.
 
 10 Clock tree and threshold voltages
 ====================================

@@ -49,11 +49,28 @@ module nle_window
     input_data <= sym_in_data;
   end
 
-  // Overlap to the neighbors
-  assign ovl_n_out_valid = input_valid;
-  assign ovl_n_out_data  = input_data[OWN_BITS-1 -: OVERLAP_BITS];
-  assign ovl_s_out_valid = input_valid;
-  assign ovl_s_out_data  = input_data[OVERLAP_BITS-1:0];
+  // --------------------------------------------------------------------------
+  // Stage 1: overlap output registers
+  // --------------------------------------------------------------------------
+
+  // Each overlap output has a stage-1 register of its own, which the layout
+  // places beside its pins, so that the neighbor's input budget holds over a
+  // direct link. They repeat the soft-symbol input register and must not be
+  // merged with it.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      ovl_n_out_valid <= 1'b0;
+      ovl_s_out_valid <= 1'b0;
+    end else begin
+      ovl_n_out_valid <= sym_in_valid;
+      ovl_s_out_valid <= sym_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ovl_n_out_data <= sym_in_data[OWN_BITS-1 -: OVERLAP_BITS];
+    ovl_s_out_data <= sym_in_data[OVERLAP_BITS-1:0];
+  end
 
   // --------------------------------------------------------------------------
   // Stages 2 and 3: own symbols

@@ -171,17 +171,16 @@ proc pin_stretches {} {
     global corner_reach
     lassign [um_rect [[ord::get_db_block] getDieArea]] - - width height
     lassign [inner_corner] corner_x corner_y
-    lassign [instances_of nle_slice] s0 s1 s2
+    lassign [instances_of nle_slice] s0 s1
     lassign [um_box $s0] - - s0_east
     lassign [um_box $s1] s1_west
-    lassign [um_box $s2] s2_west - s2_east
     list \
         {smp_in_*}           [list 0 0 0 $height] \
         {eq_out_*}           [list $width 0 $width $height] \
         {sym_in_* clk rst_n} [list [expr {$corner_x - $corner_reach}] [expr {$corner_y - $corner_reach}] \
                                    [expr {$corner_x + $corner_reach}] [expr {$corner_y + $corner_reach}]] \
-        {ovl_n_*}            [list $s2_west $height $s2_east $height] \
-        {ovl_s_*}            [list $s0_east 0 $corner_x 0] \
+        {ovl_n_*}            [list 0 $height $s1_west $height] \
+        {ovl_s_*}            [list 0 0 $s0_east 0] \
         {cfg_* scan_*}       [list 0 $height $s1_west $height]
 }
 
@@ -219,6 +218,47 @@ proc check_pin_groups {} {
     }
     check "pin sides" [expr {![llength $wrong]}] "[llength $wrong] of $count off their stretch [lrange $wrong 0 2]"
     check "pin plan" [expr {![llength $unplanned]}] "[llength $unplanned] ports in no group [lrange $unplanned 0 2]"
+}
+
+# Blocks of a column abut, so each north overlap pin must meet the south pin
+# of the block above: the same x, the same layer, ovl_n_out against ovl_s_in
+# and ovl_n_in against ovl_s_out, bit by bit.
+proc overlap_partners {} {
+    set pairs {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[regexp {^ovl_n_(out|in)_(.*)$} $name -> direction rest]} {
+            set partner_direction [expr {$direction eq "out" ? "in" : "out"}]
+            lappend pairs $name "ovl_s_${partner_direction}_$rest"
+        }
+    }
+    return $pairs
+}
+
+proc check_overlap_facing {} {
+    set block [ord::get_db_block]
+    set pairs [overlap_partners]
+    set wrong {}
+    foreach {north south} $pairs {
+        set places {}
+        foreach name [list $north $south] {
+            set bterm [$block findBTerm $name]
+            set bpin [expr {$bterm eq "NULL" ? "" : [lindex [$bterm getBPins] 0]}]
+            if {$bpin eq ""} {
+                lappend places {}
+                continue
+            }
+            set box [lindex [$bpin getBoxes] 0]
+            lassign [um_rect $box] x0 - x1
+            lappend places [list [format %.3f [expr {($x0 + $x1) / 2}]] [[$box getTechLayer] getName]]
+        }
+        lassign $places north_place south_place
+        if {$north_place eq "" || $north_place ne $south_place} {
+            lappend wrong "$north $north_place / $south $south_place"
+        }
+    }
+    check "overlap facing" [expr {[llength $pairs] == 196 && ![llength $wrong]}] \
+        "[llength $wrong] of [expr {[llength $pairs] / 2}] pairs apart [lrange $wrong 0 1]"
 }
 
 # ----------------------------------------------------------------------------
@@ -297,6 +337,7 @@ proc run_checks {stage layers} {
     check_srams
     check_keepout $macro_halo
     check_pin_groups
+    check_overlap_facing
     check_top_layers $layers
     if {$stage eq "place"} {
         check_scan_chains $target_chains $scan_exempt
@@ -369,6 +410,18 @@ expect_failure "pin side" {
     odb::dbBox_create $bpin $layer 0 [expr {100 * $unit}] [expr {$unit / 2}] [expr {100 * $unit + 24}]
     $bpin setPlacementStatus PLACED
     check_pin_groups
+}
+expect_failure "overlap facing" {
+    set bterm [$block findBTerm {ovl_s_out_data[7]}]
+    set bpin  [lindex [$bterm getBPins] 0]
+    set box   [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set shape [list [expr {[$box xMin] + $unit}] [$box yMin] [expr {[$box xMax] + $unit}] [$box yMax]]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}$shape
+    $bpin setPlacementStatus PLACED
+    check_overlap_facing
 }
 expect_failure "routing layers" {
     check_top_layers {signal M2-M8}

@@ -102,6 +102,16 @@ for {set position 1} {$position < 4} {incr position} {
     place_macro -macro_name [lindex $slices $position] -location [list $x $spine_top] -orientation R0
 }
 
+# The south overlap pins are reached over S0 on M7. The strip between S0 and
+# the south edge is narrower than a row, and a wire that stepped down into it
+# beside a pin broke the cut and end-of-line spacing there, so it is blocked
+# below M7.
+set slice0_box [[$block findInst [lindex $slices 0]] getBBox]
+foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        0 0 [$slice0_box xMax] [$slice0_box yMin]
+}
+
 # ----------------------------------------------------------------------------
 # Snapshot SRAMs
 # ----------------------------------------------------------------------------

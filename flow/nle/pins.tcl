@@ -74,25 +74,17 @@ proc free_tracks {layer facing edge from to depth} {
     return $free
 }
 
-# Places the ports from one point of an edge to another, in list order with
-# the bits of a bus ascending, spread evenly, each on the free track nearest
-# its even share. The edge is named by the side that it faces and its
-# coordinate, so the notch's west edge faces east and its north edge faces
-# south. A track must be free for the reach in from the edge (um), which is
-# the pin's own depth unless the wire to the pin must keep to its track.
-proc place_along {ports layer facing edge from to {reach 0.4}} {
-    set ports [concat {*}[lmap port $ports { port_bits $port }]]
-    set depth 0.4
+# Picks a track for each of count pins from the free ones between two points,
+# spread evenly, each the free track nearest its even share and at least two
+# pitches from the one before.
+proc choose_tracks {layer free count from to} {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
-    set width [expr {[$tech_layer getWidth] / $::dbu}]
     set least [expr {2 * [$tech_layer getPitch] / $::dbu}]
-    set free  [free_tracks $layer $facing $edge $from $to [expr {max($depth, $reach)}]]
-    set count [llength $ports]
     set step  [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
 
+    set chosen_tracks {}
     set previous -1e9
-    set index 0
-    foreach port $ports {
+    for {set index 0} {$index < $count} {incr index} {
         set ideal [expr {$from + $index * $step}]
         set chosen ""
         foreach position $free {
@@ -104,19 +96,41 @@ proc place_along {ports layer facing edge from to {reach 0.4}} {
             }
         }
         if {$chosen eq ""} {
-            error "no free $layer track left for $port between $from and $to um"
+            error "no free $layer track left for pin [expr {$index + 1}] of $count between $from and $to um"
         }
+        lappend chosen_tracks $chosen
+        set previous $chosen
+    }
+    return $chosen_tracks
+}
 
+# Places pins on the given tracks of an edge, named by the side that it faces
+# and its coordinate.
+proc place_on_tracks {pins layer facing edge tracks} {
+    set depth 0.4
+    set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / $::dbu}]
+    foreach port $pins position $tracks {
         switch $facing {
-            west  { set location [list [expr {$edge + $depth / 2}] $chosen]; set size [list $depth $width] }
-            east  { set location [list [expr {$edge - $depth / 2}] $chosen]; set size [list $depth $width] }
-            south { set location [list $chosen [expr {$edge + $depth / 2}]]; set size [list $width $depth] }
-            north { set location [list $chosen [expr {$edge - $depth / 2}]]; set size [list $width $depth] }
+            west  { set location [list [expr {$edge + $depth / 2}] $position]; set size [list $depth $width] }
+            east  { set location [list [expr {$edge - $depth / 2}] $position]; set size [list $depth $width] }
+            south { set location [list $position [expr {$edge + $depth / 2}]]; set size [list $width $depth] }
+            north { set location [list $position [expr {$edge - $depth / 2}]]; set size [list $width $depth] }
         }
         place_pin -pin_name $port -layer $layer -location $location -pin_size $size
-        set previous $chosen
-        incr index
     }
+}
+
+# Places the ports from one point of an edge to another, in list order with
+# the bits of a bus ascending. The edge is named by the side that it faces
+# and its coordinate, so the notch's west edge faces east and its north edge
+# faces south. A track must be free for the reach in from the edge (um),
+# which is the pin's own depth unless the wire to the pin must keep to its
+# track.
+proc place_along {ports layer facing edge from to {reach 0.4}} {
+    set pins   [concat {*}[lmap port $ports { port_bits $port }]]
+    set free   [free_tracks $layer $facing $edge $from $to [expr {max(0.4, $reach)}]]
+    set tracks [choose_tracks $layer $free [llength $pins] $from $to]
+    place_on_tracks $pins $layer $facing $edge $tracks
 }
 
 # ----------------------------------------------------------------------------
@@ -128,20 +142,14 @@ set box_width  [expr {[$die xMax] / $dbu}]
 set box_height [expr {[$die yMax] / $dbu}]
 
 set slices {}
-set window_rams {}
 foreach inst [$block getInsts] {
-    switch [[$inst getMaster] getName] {
-        nle_slice       { lappend slices [$inst getName] }
-        fakeram7_64x256 { lappend window_rams [$inst getName] }
+    if {[[$inst getMaster] getName] eq "nle_slice"} {
+        lappend slices [$inst getName]
     }
 }
 set slices [lsort -dictionary $slices]
 lassign [box_of [lindex $slices 0]] - - - slice0_top
 lassign [box_of [lindex $slices 1]] hub_east spine_top
-lassign [box_of [lindex $slices 2]] slice2_west - slice2_east
-set window_rams [lsort -real -index 1 [lmap ram $window_rams { list $ram [lindex [box_of $ram] 0] }]]
-lassign [box_of [lindex $window_rams 0 0]] ping_west - ping_east
-lassign [box_of [lindex $window_rams 1 0]] pong_west - pong_east
 
 lassign [inner_corner] corner_x corner_y
 
@@ -200,26 +208,39 @@ place_along [concat $configuration $scan] M5 north $box_height \
     $margin [expr {$hub_east - $margin}]
 
 # ----------------------------------------------------------------------------
-# North edge above S2: overlap with the north neighbor
+# Overlap: north edge above the hub, south edge below S0
 # ----------------------------------------------------------------------------
 
-# The top reaches these pins over S2 on M7 alone. Own positions 1 to 3 go
-# out, the neighbor's positions (4 to 6 of the window) come in east of them.
-# The M7 straps end a row short of the edge, so each pin's track must be
-# free all the way down to the spine, or its wire would have to step aside
-# in the narrow strip above S2.
-place_along {ovl_n_out_valid ovl_n_out_data ovl_n_in_valid ovl_n_in_data} M7 north $box_height \
-    [expr {$slice2_west + $margin}] [expr {$slice2_east - $margin}] [expr {$box_height - $spine_top}]
+# The blocks of a column abut, so each north overlap pin meets the south pin
+# of the block above at the same x on M7, ovl_n_out against ovl_s_in and
+# ovl_n_in against ovl_s_out. Both groups therefore take the same tracks,
+# close to the west edge, where the fold links between the two columns of
+# the chip are shortest. Own positions 1 to 3 go out north, west of the
+# neighbor's positions 4 to 6 that come in. On the south edge the pins are
+# reached over S0 on M7 alone, so each track must be free of supply shapes
+# up to the arm above S0.
+set overlap_north [concat {*}[lmap port {ovl_n_out_valid ovl_n_out_data ovl_n_in_valid ovl_n_in_data} { port_bits $port }]]
+set overlap_south [concat {*}[lmap port {ovl_s_in_valid ovl_s_in_data ovl_s_out_valid ovl_s_out_data} { port_bits $port }]]
+set overlap_from  1.0
+set overlap_to    41.0
 
-# ----------------------------------------------------------------------------
-# South edge below the LMS area: overlap with the south neighbor
-# ----------------------------------------------------------------------------
-
-# The neighbor's positions (-3 to -1 of the window) come in west of the own
-# positions 0 to 2 that go out. The pins reach over the inner halves of the
-# snapshot SRAMs, which leave M5 free.
-place_along {ovl_s_in_valid ovl_s_in_data ovl_s_out_valid ovl_s_out_data} M5 south 0 \
-    [expr {($ping_west + $ping_east) / 2}] [expr {($pong_west + $pong_east) / 2}]
+set north_free [free_tracks M7 north $box_height $overlap_from $overlap_to 0.4]
+set south_free [free_tracks M7 south 0 $overlap_from $overlap_to [expr {$slice0_top + $margin}]]
+# A pin on the border of two of the global router's 0.57 um cells was
+# reached from the wrong cell, through a step on M6 along the south edge
+# that broke the spacing rules there, so tracks near a border are left out.
+set gcell       0.57
+set gcell_clear 0.08
+set shared_free {}
+foreach position $north_free {
+    set offset [expr {fmod($position, $gcell)}]
+    if {$position in $south_free && $offset > $gcell_clear && $offset < $gcell - $gcell_clear} {
+        lappend shared_free $position
+    }
+}
+set overlap_tracks [choose_tracks M7 $shared_free [llength $overlap_north] $overlap_from $overlap_to]
+place_on_tracks $overlap_north M7 north $box_height $overlap_tracks
+place_on_tracks $overlap_south M7 south 0 $overlap_tracks
 
 # ----------------------------------------------------------------------------
 # Every port placed

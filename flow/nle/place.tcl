@@ -8,6 +8,63 @@ open_top_stage scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
+# Overlap output registers beside their pins
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+
+# The register that drives a port and the buffers and inverters on the way,
+# from the port back to the register
+proc port_chain {bterm} {
+    set chain {}
+    set net [$bterm getNet]
+    while {$net ne "" && $net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        lappend chain $driver
+        if {[[$driver getMaster] findMTerm CLK] ne "NULL"} { return $chain }
+        set net ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    error "no register drives port [$bterm getName]"
+}
+
+# Left to itself the placer puts each overlap output register between its
+# soft-symbol input at the inner corner and its pin. Each is placed under its
+# pin with the inverter behind its inverting scan output, in the hub for the
+# north edge and just above S0 for the south edge, whose pins are reached
+# over S0, so that the output time stays short whatever the input side
+# needs. They stay fixed while the rest is placed around them, and are
+# legalized with it.
+set slice0_box [[$block findInst u_slice0] getBBox]
+set die_top    [[$block getDieArea] yMax]
+set edge_gap   [expr {round(2.0 * $unit)}]
+set halo_gap   [expr {round(($macro_halo + 1.0) * $unit)}]
+set overlap_cells {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match ovl_?_out_* $name]} continue
+    set pin   [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[string match ovl_n_* $name]} {
+        set y [expr {$die_top - $edge_gap}]
+    } else {
+        set y [expr {[$slice0_box yMax] + $halo_gap}]
+    }
+    foreach inst [port_chain $bterm] {
+        $inst setLocation $pin_x $y
+        $inst setPlacementStatus FIRM
+        lappend overlap_cells $inst
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -19,6 +76,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # placement buffers what breaks a limit or misses setup instead.
 run_hook before_place
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+
+foreach inst $overlap_cells {
+    $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -39,27 +100,32 @@ set_dont_use $kit_slvt
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
-# A port above a slice is reached on M7 straight across the slice. Its
-# buffer goes into the spine under the pin, so that the wire between them
-# keeps to the pin's track and never runs along the narrow strip at the
-# north edge.
-set block [ord::get_db_block]
-set unit  [$block getDbUnitsPerMicron]
-set row_slices {}
+# A port on the north or south edge beyond a slice is reached on M7 straight
+# across the slice. Its buffer goes to the slice's far side under the pin, so that the wire
+# between them keeps to the pin's track and never runs along the narrow
+# strip at the die edge.
+set slice_boxes {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "nle_slice" && [$inst getOrient] eq "R0"} {
-        lappend row_slices [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "nle_slice"} {
+        lappend slice_boxes [$inst getBBox]
     }
 }
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    foreach slice $row_slices {
-        if {$pin_x < [$slice xMin] || $pin_x > [$slice xMax] || [$pin yMax] <= [$slice yMax]} continue
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach slice $slice_boxes {
+        if {$pin_x < [$slice xMin] || $pin_x > [$slice xMax]} continue
+        if {[$pin yMax] == $die_top && $pin_y > [$slice yMax]} {
+            set y [expr {[$slice yMin] - round(2 * $unit)}]
+        } elseif {[$pin yMin] == 0 && $pin_y < [$slice yMin]} {
+            set y [expr {[$slice yMax] + round(2 * $unit)}]
+        } else {
+            continue
+        }
         foreach iterm [[$bterm getNet] getITerms] {
-            set buffer [$iterm getInst]
-            $buffer setLocation $pin_x [expr {[$slice yMin] - round(2 * $unit)}]
+            [$iterm getInst] setLocation $pin_x $y
         }
     }
 }
