@@ -314,6 +314,8 @@ signoff-checks: signoff-levels
 	@$(MAKE) --no-print-directory LEVEL=nle check-floorplan checks CHECK_STAGE=final
 	@$(MAKE) --no-print-directory LEVEL=nle check-flat-timing
 	@$(MAKE) --no-print-directory LEVEL=nle check-flat-timing-eco
+	@$(MAKE) --no-print-directory handoff
+	@$(MAKE) --no-print-directory check-links
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -356,3 +358,4 @@ cell-classes: $(RESULTS)/cell_classes.txt
 # ----------------------------------------------------------------------------
 
 include flow/handoff.mk
+include tests/links.mk
