@@ -90,10 +90,13 @@ described in the NLE verification plan.
      - ``test=review``, which resets the core in mid-traffic with the LMS at
        ``DECIMATION`` 4 and ``DELAY`` 240 and compares the coefficients of the
        next buffer bit-exactly with the model. Every bench run checks that
-       ``eq_out_data`` is zero while ``eq_out_valid`` is low. Not covered: the
-       power-up half. ``check-four-state`` checks only the control outputs, and
-       no bench run captures a snapshot before the sample memory has been
-       written through after power-up.
+       ``eq_out_data`` is zero while ``eq_out_valid`` is low.
+       ``check-power-up`` runs the top in four states from power-up with the
+       sample memory unknown, the LMS on at ``DECIMATION`` 1 and both streams
+       started at once, reads the coefficients back all through the run, and
+       fails on an unknown one or one that differs from the model after the
+       delay line is written through. It failed on the case that accepts
+       snapshots without the delayed sample valid. It runs on the RTL only.
    * - R6
      - The configuration side sees a core reset one or two ``cfg_clk`` cycles
        late, so ``cfg_req_ready`` could not be low for the whole reset. A
@@ -270,8 +273,12 @@ the table below in the same form.
        found in the R, L and SL libraries, and the seven SLVT names in SL.
      - ``eco-banned``, which holds the ECO's netlists and DEF to zero instances
        of every listed cell, the added ones included, in every threshold
-       voltage. Not covered: the list itself. No check derives it from the kit,
-       so a cell that it still missed would pass.
+       voltage. ``check-banned-cells`` derives the set from the installed
+       kit's Liberty and LEF by the rules of section 11 and fails where the
+       specification's list or the ECO's list differs. It failed on a list
+       without HB3xp67. It notes that under a reading by measured drive,
+       AOI211x1, AOI221x1 and FAx1 drive more weakly than INVx1, which the
+       list does not take.
    * - S4
      - Block 31 takes positions 0 to 2 of the next cycle from block 0 with
        ``ALIGN_N`` at 0. This works only if block 0's ``ovl_s_out`` reaches
@@ -280,28 +287,29 @@ the table below in the same form.
        register on it would need a setting of -1.
      - medium
      - Every overlap link, the wrap included, is a direct connection without
-       a register, so the chip places block 31 beside block 0 (integration
-       notes, section 3).
+       a register, so the chip places block 31 beside block 0 in the folded
+       arrangement of section 9.5.
      - ``test=neighbors``, which runs all 16 alignment pairs and LMS buffers at
        the block 0 and block 31 settings against the model, with the neighbor
-       streams driven as direct links. Not covered here: the chip's flat timing
-       of the wrap link, which lies outside the block.
+       streams driven as direct links. ``check-links`` times the wrap as a
+       fold link from the hand-off views.
    * - S5
      - Both ends of a link between two blocks have an overlap budget of
        350 ps outside the block. Each block then passes its own check with up
        to about 595 ps inside, and two such blocks need 1,190 ps within one
        975.6 ps cycle.
      - medium
-     - Planned, not in place: the path from the stage-1 register to
-       ``ovl_n_out`` and ``ovl_s_out`` would be held to 250 ps from the mean
-       clock arrival, which leaves 100 ps for the wire between the blocks
-       within the receiver's 350 ps input budget.
-     - Not covered, and the fix is not in place. The constraints give
-       ``ovl_n_out`` and ``ovl_s_out`` the 350 ps output budget of the
-       specification, and the south overlap outputs take up to 436 ps from the
-       mean clock arrival. Holding them to 250 ps closed the top before the
-       ECO, but its ECO then missed setup by 13 to 36 ps in three builds
-       (``runs/top_overlap_budget.rst``), so the budget stays at 350 ps.
+     - Each overlap output has a stage-1 register of its own beside its pins,
+       the pins of the two edges face each other, and the outputs are held to
+       230 ps from the mean clock arrival and no earlier than 25 ps, derived
+       in section 9.5 from the chip arrangement. The first attempt, 250 ps on
+       the unchanged RTL, made the top's ECO miss setup
+       (``runs/top_overlap_budget.rst``).
+     - ``check-links``, which times both link kinds between two blocks in both
+       directions from the hand-off views before and after the ECO, and
+       failed on the views of release 1.0, whose pins do not face. Until a
+       whole sign-off run of one commit passes with it, the item stays in
+       ``signoff/pending``.
    * - S6
      - ``DELAY`` must be written while the streams are idle, but no interval
        is given. Soft symbols resumed ten cycles after the write's response
@@ -325,10 +333,12 @@ the table below in the same form.
        may mix the old and the new setting (section 5.2). ``ALIGN_N``,
        ``ALIGN_S`` and ``DELAY`` are written while the streams are idle.
      - The testbench skips the data of outputs whose soft symbols enter during
-       a configuration write or within 16 cycles of its response, and compares
-       every later one. ``test=review`` and ``test=decimation`` set ``CORR_EN``
-       during traffic. Not covered: a change of ``ERRSCALE`` while snapshots
-       are captured, which no run makes.
+       a ``CTRL`` write or within 16 cycles of its response, and compares every
+       later one. ``test=review`` and ``test=decimation`` set ``CORR_EN``
+       during traffic. ``test=errscale`` changes ``ERRSCALE`` while snapshots
+       are captured, lets a snapshot inside the 16 cycles take either value,
+       and checks every buffer's coefficients against the model. It failed on
+       a case that takes the new scale late.
    * - S8
      - Recomputed from symbols of -8 to 7, the triple product lies in -2,048
        to 2,032 (12 bits), a group sum of at most 8 terms in -16,384 to
@@ -371,3 +381,67 @@ the table below in the same form.
        corner, ``cfg_*`` and ``scan_*`` on the north edge above the hub, and no
        port outside a group.
 
+3 Review of the overlap change
+==============================
+
+The change that gives the overlap outputs registers of their own, moves the
+overlap pins and states the chip arrangement (specification, sections 5.1,
+5.3, 9.2 and 9.5) was reviewed by a reviewer who had no part in it and got
+only the requirements and the changed specification. The reviewer found
+the timing derivation, the pin pairing under the rotation and the
+alignment settings of blocks 0, 15, 16 and 31 correct, and reported the
+faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - With the blocks of a column abutted, the short arm of block *b* + 1
+       (x = 0 to 192.67 um) covers the north edge of block *b* above the
+       hub, so 30 of the 32 blocks could not be configured or scanned.
+     - high
+     - The blocks of a column stand 8.03 um apart, and the channel carries
+       the configuration and scan wires. The overlap links cross it
+       straight on M7 (section 9.5).
+     - ``check-links``, whose in-column link is 9 um long. The chip's routing
+       of the channel is not checked here.
+   * - C2
+     - Both columns present their sample edges to the channel between them,
+       which at 20 um could not carry the 4,128 sample wires of 32 blocks.
+     - high
+     - The channel is 90 um, sized for the sample buses fed from both ends.
+       The fold wire grows to 176 um, its delay to 86.1 ps at SS, and the
+       output budget from 270 to 230 ps.
+     - ``check-links`` with the fold wire of the 90 um channel.
+   * - C3
+     - The block pitch of 191.97 um against the 50 um bump pitch puts the
+       bumps at a different offset in every block, while the drop was
+       analyzed at one offset.
+     - medium
+     - The blocks of a column stand at a pitch of 200 um, so column A shares
+       the analyzed offset. Column B's offset follows from its place, which
+       the chip chooses.
+     - Not covered: no drop analysis was run at another offset.
+   * - C4
+     - Only a 7 um strip lies between S0 and the spine for the south overlap
+       output registers and their soft-symbol feed, and the plan did not say
+       where S0 stands.
+     - low
+     - S0 stands against the south edge, and the placement script puts each
+       overlap output register under its pin before the rest is placed.
+     - ``check-floorplan``, which holds S0's place and the facing pins. The
+       registers' place is read from the placed database, not checked.
+   * - C5
+     - The spine count of section 9.1 still held the north overlap ports,
+       and section 5.3 cited 9.5 for the registers' place.
+     - low
+     - Section 9.1 counts the overlap wires west of the window alignment,
+       and section 5.3 cites sections 5.1 and 9.5.
+     - ``make LEVEL=nle congestion`` gives the spine figure. It was not run on
+       the changed top.

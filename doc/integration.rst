@@ -38,10 +38,10 @@ Soft symbols in       ``sym_in_valid``, ``sym_in_data[63:0]``       notch inner 
                                                                     the inner corner
 Samples in            ``smp_in_valid``, ``smp_in_data[127:0]``      west                      490 ps
 Corrected samples out ``eq_out_valid``, ``eq_out_data[127:0]``      east                      440 ps
-North overlap         ``ovl_n_in_valid``, ``ovl_n_in_data[47:0]``,  north, above S2           350 ps each way
-                      ``ovl_n_out_valid``, ``ovl_n_out_data[47:0]``
-South overlap         ``ovl_s_in_valid``, ``ovl_s_in_data[47:0]``,  south, below the LMS area 350 ps each way
-                      ``ovl_s_out_valid``, ``ovl_s_out_data[47:0]``
+North overlap         ``ovl_n_in_valid``, ``ovl_n_in_data[47:0]``,  north, above the hub, M7  350 ps in, 745.6 ps
+                      ``ovl_n_out_valid``, ``ovl_n_out_data[47:0]``                            out (230 ps inside)
+South overlap         ``ovl_s_in_valid``, ``ovl_s_in_data[47:0]``,  south, below S0, M7       350 ps in, 745.6 ps
+                      ``ovl_s_out_valid``, ``ovl_s_out_data[47:0]``                            out (230 ps inside)
 Configuration         ``cfg_clk``, ``cfg_rst_n``, ``cfg_req_*``,    north, above the hub      1.8 ns each way
                       ``cfg_rsp_*``
 Core reset            ``rst_n``                                     notch, inner corner       asynchronous
@@ -67,11 +67,24 @@ Output of block *b*             Input it drives
                                 (block 31 when *b* is 0)
 =============================== =================================================
 
-The block holds its overlap outputs to the 350 ps budget of the table in
-section 2 and no tighter. In the release run the south overlap outputs leave
-up to 436 ps after the mean clock arrival at SS, so the wire to the
-neighbor block and that block's input path share the remaining 510 ps of
-the cycle, and the chip must time each link across both blocks.
+The blocks stand in two columns of 16 (specification, section 9.5). Column
+A holds blocks 0 to 15 unrotated, block *b* + 1 north of block *b*, and
+column B holds blocks 16 to 31 rotated by 180 degrees, west of column A,
+block *b* + 1 south of block *b*. The blocks of a column stand 8.03 um
+apart, at a pitch of 200 um, and the channel between them carries the
+configuration and scan wires. The sample edges of the two columns face a
+channel of 90 um for the sample buses. Each north overlap pin stands at the
+same x as its south partner on M7, so every link inside a column crosses
+the 8.03 um channel straight. The two turns (blocks 15 and 16, blocks 31
+and 0) are fold links of up to 176 um on M6, each driven by one
+``BUFx12f_ASAP7_75t_R`` beside the sending pin. The chip keeps the ``clk``
+pins of neighbor blocks within 25 ps of each other.
+
+Each overlap output reaches its pin within 230 ps of the mean clock
+arrival at SS and no earlier than 25 ps at FF, so a link of either kind
+meets the receiving block's input budget of 350 ps with the skew allowed
+above. The project's ``make check-links`` times both link kinds from the
+hand-off views.
 
 Position 0 of the stream needs positions 125 to 127 of the previous cycle,
 and position 127 needs positions 0 to 2 of the next, so the two end blocks
@@ -89,11 +102,8 @@ Block        ``ALIGN_S`` ``ALIGN_N`` ``CTRL``, both off ``CTRL``, both on
 
 Every overlap link, the wrap between blocks 31 and 0 included, must be a
 direct connection without a register, because the alignment settings assume
-that a neighbor's symbols arrive one edge after they leave its stage-1
-register. Block 31 is therefore placed within reach of block 0. Each end of
-a link allows 350 ps outside the block, so the chip times every link flat,
-from the sending block's stage-1 register to the receiving block's neighbor
-input register.
+that a neighbor's symbols arrive one edge after they leave the sending
+block's overlap output register. Block 31 therefore stands beside block 0.
 
 Block 0 sets ``STATUS.OVL_S_LOST`` in the first cycle of every stream, and
 block 31 sets ``STATUS.OVL_N_LOST`` in its last, because the neighbor cycle
@@ -297,8 +307,11 @@ Slice insertion delay, SS (ps)             139.8         142.7             n/a  
 Clock arrival at the slice pins, SS (ps)   n/a           n/a               165-170   166-171
 ========================================== ============= ================= ========= ===========
 
-The ECO replaces 3,599 banned instances in the slice and 2,064 in the top,
-and its setup repair under the raised wire capacitance adds 6,349 buffers
+The routed netlists of release 1.0 hold 7,751 instances of a banned cell
+in the slice and 3,290 in the top, counted against the ECO's list, and the
+ECO replaces every one (``runs/nle_slice_eco.rst`` gives the slice's by
+rule). An earlier count of 3,599 and 2,064 in these notes did not match
+those netlists and was taken out. The ECO's setup repair under the raised wire capacitance adds 6,349 buffers
 in the slice and 1,152 in the top. The slice's insertion delay rises by
 2.9 ps, and the top keeps its delay chain as routed, so the slices'
 registers stay within 3.3 ps of the top's at every corner after the ECO.

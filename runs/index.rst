@@ -36,6 +36,9 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 20    nle         release PASS      +58.3      0      +10.0      0          0      2,803 um2   ``release_1_0``
 21    nle_slice   ECO release PASS  +41.7      0      +12.6      0          0      4,421 um2   ``release_1_0``
 22    nle         ECO release PASS  +43.5      0      +10.9      0          0      3,108 um2   ``release_1_0``
+23    nle         final stage       +35.2      0      +8.7       0          0      n/a         ``top_overlap_registers``
+24    nle         final stage       +44.4      0      +6.2       0          0      n/a         ``top_overlap_registers``
+25    nle         ECO final FAIL    -28.0      -173.9 +6.4       0          0      n/a         ``top_overlap_registers``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -51,4 +54,5 @@ placer's kept buffers, from the flow's own reports. Runs 17 and 18 are the
 top with an overlap output budget of 250 ps and its ECO, which was taken
 back. Runs 19 to 22 are the release run of commit ``e542bb1``, from a fresh
 clone, whose figures equal those of the closure's whole runs on the same
-files.
+files. Runs 23 to 25 are the top with the overlap output
+registers at facing pins and its ECO, from the flow's own final reports.

@@ -100,8 +100,8 @@ set_dont_use $kit_slvt
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
-# A port on the north or south edge beyond a slice is reached on M7 straight
-# across the slice. Its buffer goes to the slice's far side under the pin, so that the wire
+# A port on the north or south edge beyond a slice that stands against that
+# edge is reached on M7 straight across the slice. Its buffer goes to the slice's far side under the pin, so that the wire
 # between them keeps to the pin's track and never runs along the narrow
 # strip at the die edge.
 set slice_boxes {}
@@ -117,9 +117,9 @@ foreach bterm [$block getBTerms] {
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     foreach slice $slice_boxes {
         if {$pin_x < [$slice xMin] || $pin_x > [$slice xMax]} continue
-        if {[$pin yMax] == $die_top && $pin_y > [$slice yMax]} {
+        if {[$pin yMax] == $die_top && $die_top - [$slice yMax] < $unit} {
             set y [expr {[$slice yMin] - round(2 * $unit)}]
-        } elseif {[$pin yMin] == 0 && $pin_y < [$slice yMin]} {
+        } elseif {[$pin yMin] == 0 && [$slice yMin] < $unit} {
             set y [expr {[$slice yMax] + round(2 * $unit)}]
         } else {
             continue
