@@ -346,11 +346,11 @@ North, above the hub   M5    ``cfg_clk``, ``cfg_rst_n``, ``cfg_req_valid``,     
                              ``cfg_rsp_valid``, ``cfg_rsp_data[0]`` to
                              ``[31]``, ``scan_en``, then ``scan_in[i]``
                              and ``scan_out[i]`` for *i* = 0 to 21
-North, above S2        M7    ``ovl_n_out_valid``, ``ovl_n_out_data[0]`` to      x 217.87 to 318.16
+North, above the hub   M7    ``ovl_n_out_valid``, ``ovl_n_out_data[0]`` to      x 1.04 to 40.91
                              ``[47]``, ``ovl_n_in_valid``,
                              ``ovl_n_in_data[0]`` to ``[47]``
-South, below the LMS   M5    ``ovl_s_in_valid``, ``ovl_s_in_data[0]`` to        x 121.21 to 174.97
-area                         ``[47]``, ``ovl_s_out_valid``,
+South, below S0        M7    ``ovl_s_in_valid``, ``ovl_s_in_data[0]`` to        x 1.04 to 40.91
+                             ``[47]``, ``ovl_s_out_valid``,
                              ``ovl_s_out_data[0]`` to ``[47]``
 ====================== ===== ================================================== ==================
 
@@ -368,15 +368,14 @@ decoder.
 
 Configuration enters on the north edge above the hub, which holds the
 configuration handler, and the scan ports follow towards S1 with the input
-and output of each chain side by side. The north overlap ports stand above
-S2 and are reached over S2 on M7 alone, so each of their tracks is kept free
-of supply shapes down to the spine. The block's own positions 1 to 3 go
-out, and the neighbor's positions, 4 to 6 of the window, come in east of
-them. The south overlap ports stand below the LMS area, over the inner
-halves of the snapshot SRAMs, which leave M5 free. There the neighbor's
-positions -3 to -1 come in west of the own positions 0 to 2 that go out.
-Note that the two overlap groups do not share an x span, which the chip's
-route of every overlap link must bridge.
+and output of each chain side by side. The overlap ports of both edges
+take the same M7 tracks within 41 um of the west edge, so that each north
+pin faces its south partner in the block above (section 3). The north ones
+stand above the hub, beside their registers, and the south ones below S0,
+reached over S0 on M7. The block's own positions 1 to 3 go out north, west
+of the neighbor's positions 4 to 6 that come in, and on the south edge the
+neighbor's positions -3 to -1 come in west of the own positions 0 to 2 that
+go out.
 
 10.2 Slice
 ----------
