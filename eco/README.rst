@@ -101,8 +101,12 @@ The same replacement is applied to the synthesized netlist by
 The top ECO (``nle_eco.tcl``) starts from the routed top with every placed
 cell locked, puts the ECO'd slice's views in place of the signed-off slice's
 for all four instances, and replaces the top's own banned instances by the
-rules above. It then repairs timing as the top's flow does, unroutes the
-changed nets and routes them again. ``nle_netlist.tcl`` applies the same
+rules above. It then repairs timing as the slice's ECO does: first
+without SLVT, then with SLVT for the paths that are still late, and hold
+again without it. The top's own flow keeps SLVT out, and a repair without
+it left the top's ECO at -19.1 ps at global route and -28.0 ps routed, on
+LMS paths into the coefficient store that pass rebuilt gates of rule 3.
+It then unroutes the changed nets and routes them again. ``nle_netlist.tcl`` applies the same
 replacement to the top's synthesized netlist, which needs the slice's
 abstract to link. ``signoff/nle_eco.toml`` judges the result against the
 top's limits, with the updated views and a frozen table against the

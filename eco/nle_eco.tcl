@@ -72,13 +72,21 @@ set ::clock_tree_built 1
 read_sdc constraints/$flow_level.func.sdc
 eco_write_lines $folder/replaced_timing.rpt [eco_corner_slacks $timing_corners]
 
-# As in the top's own flow, timing alone is repaired on the routes and
-# SLVT stays out of the repair.
+# As in the top's own flow, timing alone is repaired on the routes, first
+# without SLVT. A repair without SLVT left LMS paths into the coefficient
+# store 19 ps late at global route, since the rebuilt gates of rule 3 add a
+# stage to them and the raised capacitance slows their wires. As in the
+# slice's ECO, the paths that are still late then may take SLVT, and hold
+# is repaired again without it, so that no hold buffer is of SLVT.
 global_route -start_incremental
 run_hook before_repair
 run_hook before_clocked_repair
 set_dont_use $kit_slvt
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $kit_slvt
+repair_timing -setup -setup_margin $setup_margin
+set_dont_use $kit_slvt
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
