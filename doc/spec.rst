@@ -699,14 +699,24 @@ replace, and LVT where that cell would be banned.
    stages.
 
 The ECO then repairs timing under the raised capacitance with the flow's
-margins and with SLVT only for the paths that are still late without it
-(slice), or as the top's own flow does (top), and routes the changed nets
-again.
+margins, first without SLVT and then with SLVT for the paths that are still
+late, repairs hold again without SLVT, and routes the changed nets again.
+The top's own flow uses no SLVT, but its ECO needs it: a repair without it
+left LMS paths into the coefficient store 19 ps late at global route.
 
 12 RTL freeze
 =============
 
-The RTL is frozen at commit ``b4e96d1``, after both levels had been routed
-and judged by the sign-off command. From then on an RTL change needs a reason
-from a report, a review or a failing test, and the kit-update ECO changes the
-layout databases alone.
+The RTL of release 1.0 was frozen at commit ``b4e96d1``, after both levels
+had been routed and judged by the sign-off command. From then on an RTL
+change needs a reason from a report, a review or a failing test, and the
+kit-update ECO changes the layout databases alone.
+
+The RTL of release 1.1 is frozen at commit ``c71b9e0``. Its one change to
+the RTL, in ``rtl/nle_window.sv``, gives each overlap output a stage-1
+register of its own, which the layout places beside the output's pin. The
+reason is review finding S5: in release 1.0 the south overlap outputs left
+the block more than 400 ps after the mean clock arrival at SS, so that a
+link between two blocks missed the neighbor's input budget of 350 ps
+(section 9.5). The ports, the latency and the cycle in which each overlap
+word leaves are unchanged. The slice's RTL is the same in both releases.
