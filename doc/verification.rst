@@ -79,6 +79,15 @@ Run                            Checks
                                clamps, unmapped addresses, write-1-to-clear
                                while events continue, and the effect of each
                                reset alone on every register.
+``+test=errscale +seed=11``    ``ERRSCALE`` written while snapshots are
+                               captured, with the correction off and on: in
+                               mid-buffer, at a buffer's last snapshot and
+                               twice in one buffer. Buffers without a
+                               snapshot near a write must give coefficients
+                               bit-exact against the model, and the others
+                               coefficients within the outcomes that the rule
+                               of specification section 5.2 allows (review
+                               S7).
 ============================== ==============================================
 
 The bench does not drive scan and does not check ``scan_out``, which the
@@ -200,5 +209,33 @@ Target                    Check
 ``eco-banned``            No banned cell in the ECO'd netlists and DEF.
 ``check-floorplan``       Outline, notch share, channels between slices, pin
                           sides, macro orientation, keep-outs, routing layers,
-                          scan chains and window register copies.
+                          scan chains and window register copies, and at the
+                          top that every south overlap pin faces its north
+                          partner at the same x and layer (review S5).
+``check-power-up``        A four-state run of the RTL from power-up with the
+                          memories' contents unknown, the LMS on at
+                          ``DECIMATION`` 1 and both streams started at once, in
+                          three runs. No coefficient may become unknown, and
+                          the coefficients must be bit-exact against the model
+                          once the delay line has been written through (review
+                          R5). Fails on ``tests/cases/power_up_*.patch``.
+``check-bench-cases``     Each ``tests/cases/bench_*.patch`` is a deliberate
+                          bug that the bench run named in its header must
+                          catch, while the same run passes on the design.
+``check-banned-cells``    Derives the banned cells from the installed kit by
+                          the specification's rules (function, input count,
+                          drive, area, threshold voltage) and fails where that
+                          set differs from the specification's list or from
+                          the update script's (review S3). Fails on the lists
+                          ``tests/cases/banned_cells_*`` with one cell taken
+                          out.
+``check-links``           Times the overlap links between two blocks that
+                          stand as specification section 9.5 says, in both
+                          directions and for both link kinds (in a column and
+                          at the fold), from the hand-off views of the top
+                          before and after the ECO: setup at SS and hold at FF
+                          on every data bit and valid, with the arrangement's
+                          link wire. Fails on a negative slack or a pin
+                          without its partner, and its self-test fails on
+                          resistive wires (review S5).
 ========================= ======================================================
