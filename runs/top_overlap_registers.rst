@@ -76,9 +76,11 @@ stages. Before the ECO the worst path of the first build is the south
 overlap output through a hold buffer on the M7 wire over S0, at about
 195 ps after the mean arrival against the budget of 230 ps. After the ECO
 of the mended build 20 endpoints miss setup at SS, on paths from the LMS
-engine's group registers into the coefficient store. The worst passes nine
-cells that replacement rule 3 rebuilt from banned gates (``remap*``), each
-a stage more than the gate that it replaced:
+engine's group registers into the coefficient store. The worst passes two
+cells that replacement rule 3 added (``*_eco2``) and eight cells that the
+ECO's timing repair rebuilt from cones of logic (``remap*``). This record
+first called nine ``remap*`` cells rule 3's; their names show that the
+``remap*`` cells are the repair's. ``runs/top_eco_slvt.rst`` gives the path and the fix:
 
 .. code-block:: text
 
