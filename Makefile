@@ -359,3 +359,4 @@ cell-classes: $(RESULTS)/cell_classes.txt
 
 include flow/handoff.mk
 include tests/links.mk
+include tests/column_b.mk

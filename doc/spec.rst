@@ -600,7 +600,9 @@ FF, the clock skew at its worst sign, and the clock uncertainties of 30 ps
 for setup and 8 ps for hold. The drop analysis of section 9.3 is made at
 one offset of the bump array, which the blocks of column A share. Column B
 sees the array rotated, and its offset follows from the chip's choice of
-its place.
+its place. ``make column-b-drop`` runs the drop check at column B's offset
+with the die's corner on a whole bump pitch and at four other shifts of the
+array, and each must pass the top's limit of 1.5%.
 
 10 Clock tree and threshold voltages
 ====================================

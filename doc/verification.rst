@@ -238,4 +238,11 @@ Target                    Check
                           link wire. Fails on a negative slack or a pin
                           without its partner, and its self-test fails on
                           resistive wires (review S5).
+``column-b-drop``         Writes the bump feed points at column B's offset and
+                          four other shifts of the array, and runs the sign-off
+                          command's drop check alone on each (review C3). Its
+                          self-test must give the committed feed points at the
+                          chip's origins and must stop on
+                          ``tests/cases/feed_points_no_m9.def``. Not part of
+                          ``make signoff``, since it takes about 90 minutes.
 ========================= ======================================================

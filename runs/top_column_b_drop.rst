@@ -1,0 +1,91 @@
+.. ============================================================================
+.. top_column_b_drop.rst : the top's static drop at other bump offsets
+.. ============================================================================
+
+=======================================================
+Run record: the top's drop at the bump offsets of column B
+=======================================================
+
+1 Why
+=====
+
+The sign-off drop check of the top feeds the supply at the bump pads of the
+chip's array at one offset: the first VDD pad at 12.5 um and the first VSS
+pad at 37.5 um from the die's lower left corner in x and y
+(``flow/nle/bumps.tcl``). The blocks of column A stand at a pitch of 200 um,
+four bump pitches, so all of them see that offset (specification, section
+9.5). The blocks of column B are turned by 180 degrees, so they see the
+array from their own corner at another offset, and where the chip puts the
+column in x decides which. Review finding C3 had no run for any other
+offset.
+
+2 What was run
+==============
+
+``make column-b-drop`` (``tests/column_b.mk``) takes the routed top of the
+working build of commit ``02e6798`` plus the files of this record
+(``build/nle/final/nle.odb``, before the ECO; the design files equal those
+of that commit) and writes the bump feed points at each offset below with
+``flow/nle/feed_points_offset.tcl``. That script places the pads as
+``flow/nle/feed_points.tcl`` does, at a given origin of each rail, also
+where pads hang over the west and south edges. For each offset it runs the
+sign-off command's drop check alone on a copy of ``signoff/nle.toml`` that
+includes the offset's feed points in place of ``signoff/nle.power.toml``:
+``signoff run ... --only ir -j 4``, one run at a time. Each run took about
+15 minutes.
+
+Before the offsets, the target's self-test writes the feed points at the
+chip's own origins, which must equal ``signoff/nle.power.toml``, and feeds
+the script a die whose rails have no M9 strap
+(``tests/cases/feed_points_no_m9.def``), on which it must stop without
+writing a file. Both passed.
+
+The offsets are:
+
+* ``column_a``: the chip's origins, as in the sign-off runs.
+* ``column_b``: the block turned by 180 degrees with its die's corner on a
+  whole bump pitch of the chip, so that a pad at (x, y) of the array stands
+  at the die's width less x and height less y. With the die of 291.5 by
+  291.5 um that puts the first VDD pad at (29.0, 29.5) and the first VSS
+  pad at (4.0, 4.5).
+* Four shifts of both rails from column A's origins, by 40 and 10 um,
+  20 and 40 um, 20 and 10 um, and 40 and 30 um in x and y (modulo the
+  50 um pitch), which stand for other places of column B in x and y.
+
+3 Result
+========
+
+Every offset passes the top's limit of 1.5% on both rails. The figures are
+the drop check's own, with the point of the worst drop.
+
+============= ================ ======== ======== ===============================
+Offset        First VDD pad    VDD      VSS      Worst place
+============= ================ ======== ======== ===============================
+column_a      12.5, 12.5       1.046%   1.099%   snapshot memories, VSS
+column_b      29.0, 29.5       1.073%   1.061%   snapshot memories, VDD
+shift_40_10   2.5, 22.5        1.194%   0.987%   snapshot memories, VDD
+shift_20_40   32.5, 2.5        1.070%   1.159%   snapshot memories, VSS
+shift_20_10   32.5, 22.5       1.083%   1.062%   snapshot memories, VDD
+shift_40_30   2.5, 42.5        1.149%   1.056%   snapshot memories, VDD
+============= ================ ======== ======== ===============================
+
+The worst drop lies at the snapshot error memories
+(``u_snapshot.g_buffer[*].u_error.u_macro``) at every offset but one rail
+of ``shift_40_10`` and of ``shift_20_40``, where it lies in a slice. The
+worst figure, 1.194% on VDD at ``shift_40_10``, leaves 0.31 points to the
+limit, and column B's own offset (1.073%) differs from column A's by
+less than 0.03 points.
+
+4 What this does not cover
+==========================
+
+* The runs read the top before the ECO. In release 1.0 the ECO raised the
+  top's drop from 1.12% to 1.19% at column A's offset, and no offset run
+  was made on the ECO'd top.
+* The column A figures of these runs (1.046% and 1.099%) are lower than
+  those of the whole sign-off run of the same layout (1.050% and 1.110%),
+  whose power check counts each slice at the 16.65 mW of the slice's own
+  run. The cause of the difference was not examined; the offsets are
+  compared with each other at the same settings.
+* Six offsets were run, not every offset of the 50 um pitch. The slices'
+  own drop (0.5% at most) comes on top, as for column A.
