@@ -309,13 +309,18 @@ signoff-levels:
 	@$(MAKE) --no-print-directory LEVEL=nle eco
 	$(SIGNOFF) run signoff/nle_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/nle_eco/signoff
 
+# Every own check runs even after one has failed, so that a run shows all
+# of its misses, and the target then fails with the list of those that did.
 signoff-checks: signoff-levels
-	@$(MAKE) --no-print-directory LEVEL=nle_slice check-floorplan checks CHECK_STAGE=final
-	@$(MAKE) --no-print-directory LEVEL=nle check-floorplan checks CHECK_STAGE=final
-	@$(MAKE) --no-print-directory LEVEL=nle check-flat-timing
-	@$(MAKE) --no-print-directory LEVEL=nle check-flat-timing-eco
-	@$(MAKE) --no-print-directory handoff
-	@$(MAKE) --no-print-directory check-links
+	@failed=""; \
+	$(MAKE) --no-print-directory LEVEL=nle_slice check-floorplan checks CHECK_STAGE=final || failed="$$failed slice-checks"; \
+	$(MAKE) --no-print-directory LEVEL=nle check-floorplan checks CHECK_STAGE=final || failed="$$failed top-checks"; \
+	$(MAKE) --no-print-directory LEVEL=nle check-flat-timing || failed="$$failed check-flat-timing"; \
+	$(MAKE) --no-print-directory LEVEL=nle check-flat-timing-eco || failed="$$failed check-flat-timing-eco"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory check-links || failed="$$failed check-links"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
 
 # ----------------------------------------------------------------------------
 # Own checks
