@@ -39,6 +39,12 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 23    nle         final stage       +35.2      0      +8.7       0          0      n/a         ``top_overlap_registers``
 24    nle         final stage       +44.4      0      +6.2       0          0      n/a         ``top_overlap_registers``
 25    nle         ECO final FAIL    -28.0      -173.9 +6.4       0          0      n/a         ``top_overlap_registers``
+26    nle         ECO final         +4.5       0      +10.9      0          0      n/a         ``top_eco_slvt``
+27    nle         sign-off PASS     +53.1      0      +6.7       0          0      2,858 um2   ``top_eco_slvt``
+28    nle         ECO PASS          +30.0      0      +6.8       0          0      3,169 um2   ``top_eco_slvt``
+29    nle         flat timing FAIL  +27.1      0      -7.7       n/a        n/a    n/a         ``top_flat_overlap_hold``
+30    nle         flat timing FAIL  -32.6      -686.0 +7.3       n/a        n/a    n/a         ``top_flat_overlap_hold``
+31    nle         flat timing FAIL  -7.1       -81.5  +7.1       n/a        n/a    n/a         ``top_flat_overlap_hold``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -56,3 +62,9 @@ back. Runs 19 to 22 are the release run of commit ``e542bb1``, from a fresh
 clone, whose figures equal those of the closure's whole runs on the same
 files. Runs 23 to 25 are the top with the overlap output
 registers at facing pins and its ECO, from the flow's own final reports.
+Run 26 is the top's ECO with SLVT for the paths still late, from the flow's
+final report, and runs 27 and 28 are the whole sign-off runs of that build
+(commit ``c1dca4e``). Runs 29 to 31 are the flat timing check of the top
+with the slices flat, on that build and on two attempts at the overlap
+outputs' hold that were not kept; their WNS and hold are the flat ones at
+SS and FF.
