@@ -45,6 +45,7 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 29    nle         flat timing FAIL  +27.1      0      -7.7       n/a        n/a    n/a         ``top_flat_overlap_hold``
 30    nle         flat timing FAIL  -32.6      -686.0 +7.3       n/a        n/a    n/a         ``top_flat_overlap_hold``
 31    nle         flat timing FAIL  -7.1       -81.5  +7.1       n/a        n/a    n/a         ``top_flat_overlap_hold``
+32    nle         flat timing FAIL  -1.0       -1.2   +6.9       n/a        n/a    n/a         ``top_flat_overlap_hold``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -64,7 +65,7 @@ files. Runs 23 to 25 are the top with the overlap output
 registers at facing pins and its ECO, from the flow's own final reports.
 Run 26 is the top's ECO with SLVT for the paths still late, from the flow's
 final report, and runs 27 and 28 are the whole sign-off runs of that build
-(commit ``c1dca4e``). Runs 29 to 31 are the flat timing check of the top
-with the slices flat, on that build and on two attempts at the overlap
+(commit ``c1dca4e``). Runs 29 to 32 are the flat timing check of the top
+with the slices flat, on that build and on three attempts at the overlap
 outputs' hold that were not kept; their WNS and hold are the flat ones at
 SS and FF.

@@ -63,23 +63,41 @@ drive the M7 wire over S0 (14 fF).
 3 Attempts
 ==========
 
-Both attempts repaired the overlap outputs' hold in the top's flow
+Each attempt repaired the overlap outputs' hold in the top's flow
 against a budget tighter than the constraints', in the clock tree and
 global route stages and in the ECO, and restored the budget after the
 repair. Each was built with ``make LEVEL=nle gds``, ``make LEVEL=nle eco``
 and ``make LEVEL=nle check-flat-timing`` in the working checkout.
 
-============================== ============ ============ ============
-Figure                         As released  Attempt 1    Attempt 2
-============================== ============ ============ ============
-extra hold budget, overlap     none         20 ps        10 ps
-cells of the hold repair       all          all          plain buffers
-flow's final setup, SS         +44.4 ps     +8.7 ps      +34.9 ps
-flat setup, SS                 +27.1 ps     -32.6 ps     -7.1 ps
-flat hold, TT                  -3.1 ps      +17.4 ps     +17.6 ps
-flat hold, FF                  -7.7 ps      +7.3 ps      +7.1 ps
-ECO route setup, SS (flow)     +4.5 ps      +0.5 ps      -13.3 ps
-============================== ============ ============ ============
+============================== ============ ============ ============ ============
+Figure                         As released  Attempt 1    Attempt 2    Attempt 3
+============================== ============ ============ ============ ============
+extra hold budget, overlap     none         20 ps        10 ps        4 ps
+cells of the hold repair       all          all          plain        plain
+flow's final setup, SS         +44.4 ps     +8.7 ps      +34.9 ps     +40.2 ps
+flat setup, SS                 +27.1 ps     -32.6 ps     -7.1 ps      -1.0 ps
+flat hold, TT                  -3.1 ps      +17.4 ps     +17.6 ps     +18.2 ps
+flat hold, FF                  -7.7 ps      +7.3 ps      +7.1 ps      +6.9 ps
+ECO route setup, SS (flow)     +4.5 ps      +0.5 ps      -13.3 ps     +2.4 ps
+============================== ============ ============ ============ ============
+
+Attempts 2 and 3 replaced each hold repair of ``flow/nle/cts.tcl``,
+``flow/nle/global_route.tcl`` and ``eco/nle_eco.tcl`` by the procedure
+below, with ``overlap_hold_extra`` at 10 and 4 ps.
+
+.. code-block:: tcl
+
+   proc repair_hold {} {
+       global hold_margin overlap_hold_extra sdc_overlap_out_min
+       repair_timing -hold -hold_margin $hold_margin
+       set overlap_ports [get_ports {ovl_n_out_* ovl_s_out_*}]
+       set delay_cells [get_lib_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}]
+       set_output_delay {*}[at_mean_arrival clk] -min [expr {$sdc_overlap_out_min - $overlap_hold_extra}] $overlap_ports
+       set_dont_use $delay_cells
+       repair_timing -hold -hold_margin $hold_margin
+       unset_dont_use $delay_cells
+       set_output_delay {*}[at_mean_arrival clk] -min $sdc_overlap_out_min $overlap_ports
+   }
 
 Attempt 1 let the repair use the kit's hold buffers (HB cells), whose
 delay at SS is three to four times that at FF, and the south outputs
@@ -88,16 +106,23 @@ in a second pass with plain buffers only. Flat hold then passed at every
 corner, but the south outputs still missed setup flat by 7.1 ps, and
 after the ECO the flow's own view missed by 13.3 ps on
 ``ovl_s_out_data[24]``, whose path ends in a BUFx2 hold buffer driving the
-M7 wire at a slew of 117 ps. Neither attempt was kept, and the release is
-built from the flow without them.
+M7 wire at a slew of 117 ps. Attempt 3 took the second pass of attempt 2
+with a budget 4 ps tighter, sized so that the flat hold at FF keeps a few
+picoseconds. Flat hold then passed with +6.9 ps at FF, and flat setup
+missed by 1.0 ps on ``ovl_s_out_data[24]`` and ``[19]`` (TNS -1.2 ps).
+Attempt 3 was run while the release run of commit ``1e2c369`` was under
+way, after that commit had been fixed, so it is not in the release. The
+flat check of its ECO'd top was not run. None of the attempts was kept,
+and the release is built from the flow without them.
 
 4 What stays open
 =================
 
 The flat check of the top fails at TT and FF in release 1.1, and is a
-listed miss. With the slices flat, the window between the overlap
-outputs' hold at FF and their setup at SS is narrower than their paths
-allow. Not tried: a clock tap of their own for the south overlap
+listed miss. With the slices flat, the window between the south overlap
+outputs' hold at FF and their setup at SS is about 6 ps wide for the
+buffers that the repair adds (attempt 3 is 1.0 ps short of it). Not
+tried: a clock tap of their own for the south overlap
 registers, nearer the mean arrival at SS, and a strong final driver on
 the south link wires with the hold delay ahead of it. The chip-level link
 check (``make check-links``), which times each link from the hand-off
