@@ -125,7 +125,7 @@ Clock       Period     Pin                           Relation
 
 The block's own tree reaches the four slices earlier than the top's
 registers by the slice's insertion delay, so all registers of the block see
-one mean arrival. In the release run the slices' registers lie within 3.8 ps
+one mean arrival. In the release run of 1.1 the slices' registers lie within 1.8 ps
 of the top's at SS, TT and FF, against a tolerance of 10 ps. The block's Liberty view gives that arrival from the
 ``clk`` pin. The chip balances the ``clk`` pins of neighbor blocks so that
 their registers see the same mean arrival, because each overlap link is a
@@ -292,19 +292,19 @@ without it drops the ``OVERLAP`` shapes, and keeps the other blockages
 because that layer is written last.
 
 The table below compares the levels before and after the ECO, from the
-release run. The chip takes the ECO'd views. Every memory figure rests on
+release run of release 1.1 (``runs/release_1_1.rst``). The chip takes the ECO'd views. Every memory figure rests on
 the memories' typical-only views, so the memories' timing, power and drop
 are estimates.
 
 ========================================== ============= ================= ========= ===========
 Figure                                     ``nle_slice`` ``nle_slice_eco`` ``nle``   ``nle_eco``
 ========================================== ============= ================= ========= ===========
-Cells (no taps or fill)                    27,983        34,807            20,629    22,561
-Setup slack, SS (ps)                       +44.6         +41.7             +58.3     +43.5
-Hold slack, FF (ps)                        +12.1         +12.6             +10.0     +10.9
-Power (mW)                                 16.6          19.4              95.7      107.4
+Cells (no taps or fill)                    27,983        34,807            20,601    22,564
+Setup slack, SS (ps)                       +44.6         +41.7             +53.1     +30.0
+Hold slack, FF (ps)                        +12.1         +12.6             +6.7      +6.8
+Power (mW)                                 16.6          19.4              96.6      108.5
 Slice insertion delay, SS (ps)             139.8         142.7             n/a       n/a
-Clock arrival at the slice pins, SS (ps)   n/a           n/a               165-170   166-171
+Clock arrival at the slice pins, SS (ps)   n/a           n/a               168-170   169-171
 ========================================== ============= ================= ========= ===========
 
 The routed netlists of release 1.0 hold 7,751 instances of a banned cell

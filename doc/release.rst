@@ -1,13 +1,60 @@
 .. ============================================================================
-.. release.rst : contents and judgement of release 1.0
+.. release.rst : contents and judgement of each release
 .. ============================================================================
 
 =====================
-NLE release 1.0
+NLE releases
 =====================
 
-1 Contents
-==========
+1 Release 1.1
+=============
+
+1.1 Contents
+------------
+
+Release 1.1 is commit ``1e2c369``. It changes the top for the overlap
+links between neighbor blocks (review S5): each overlap output has a
+register of its own beside its pins, the south overlap pins face the north
+ones of the block below at the same x and layer, and the outputs are held
+to 230 ps from the mean clock arrival, derived in the specification
+(section 9.5) from the neighbor's input budget, the longest link and the
+skew between blocks. The slice is unchanged. The RTL is frozen at commit
+``c71b9e0``. The top's ECO repairs the paths still late without SLVT with
+SLVT allowed (``runs/top_eco_slvt.rst``). The release adds the link check
+(``make check-links``), the power-up run, the banned-cell derivation, the
+``ERRSCALE`` change run and the drop check at column B's bump offsets.
+
+1.2 Build and judgement
+-----------------------
+
+The release was judged by one run from a fresh clone with an empty build
+folder, ``make signoff SIGNOFF_FLAGS=--release``, which also builds the
+hand-off views and runs the link check. All four sign-off runs gave
+SIGNOFF PASS, in 131 minutes. Every own check passed but the flat
+timing of the top before and after the ECO, which is the open item below. The verdicts and
+figures are in ``runs/release_1_1.rst``, and the README's table gives
+them.
+
+1.3 Open items
+--------------
+
+The sign-off pending list is empty.
+
+* The flat timing check of the top misses hold on the overlap outputs
+  with the slices flat (-7.7 ps at FF, -3.1 ps at TT before the ECO),
+  and misses setup on the south overlap outputs after the ECO (-13.8 ps
+  at SS). Three repairs were tried and not kept
+  (``runs/top_flat_overlap_hold.rst``).
+* The drop at column B's bump offsets was judged on the top before the
+  ECO only (``runs/top_column_b_drop.rst``).
+* The items of release 1.0 below still apply, except the first, which
+  this release closes.
+
+2 Release 1.0
+=============
+
+2.1 Contents
+------------
 
 Release 1.0 is commit ``e542bb1`` of this repository. It holds the
 RTL of both levels with its testbench and reference model, the constraints
@@ -19,8 +66,8 @@ LEF, Liberty, netlists, SPEF, mode constraints and pin tables of every level
 before and after the ECO are not kept in the repository. ``make handoff``
 builds them into ``build/handoff`` from the release's files alone.
 
-2 Build and judgement
-=====================
+2.2 Build and judgement
+-----------------------
 
 The release was judged by one run from a fresh clone with an empty build
 folder, ``make signoff SIGNOFF_FLAGS=--release``, followed by
@@ -33,8 +80,8 @@ the clock balance before and after the ECO). All four runs gave SIGNOFF
 PASS and every own check passed, in 62.5 minutes. The verdicts and figures
 are in ``runs/release_1_0.rst``, and the README's table gives them.
 
-3 Open items
-============
+2.3 Open items
+--------------
 
 The sign-off pending list is empty. The items below are not failures of a
 check, and each is written down where it is measured.

@@ -46,6 +46,11 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 30    nle         flat timing FAIL  -32.6      -686.0 +7.3       n/a        n/a    n/a         ``top_flat_overlap_hold``
 31    nle         flat timing FAIL  -7.1       -81.5  +7.1       n/a        n/a    n/a         ``top_flat_overlap_hold``
 32    nle         flat timing FAIL  -1.0       -1.2   +6.9       n/a        n/a    n/a         ``top_flat_overlap_hold``
+33    nle_slice   release PASS      +44.6      0      +12.1      0          0      3,570 um2   ``release_1_1``
+34    nle         release PASS      +53.1      0      +6.7       0          0      2,858 um2   ``release_1_1``
+35    nle_slice   ECO release PASS  +41.7      0      +12.6      0          0      4,421 um2   ``release_1_1``
+36    nle         ECO release PASS  +30.0      0      +6.8       0          0      3,169 um2   ``release_1_1``
+37    nle         flat timing FAIL  -13.8      -169.8 +7.2       n/a        n/a    n/a         ``release_1_1``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -69,3 +74,5 @@ final report, and runs 27 and 28 are the whole sign-off runs of that build
 with the slices flat, on that build and on three attempts at the overlap
 outputs' hold that were not kept; their WNS and hold are the flat ones at
 SS and FF.
+Runs 33 to 36 are the release run of commit ``1e2c369`` (release 1.1), and
+run 37 is its flat timing check of the ECO'd top.

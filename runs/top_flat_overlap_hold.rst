@@ -118,7 +118,11 @@ and the release is built from the flow without them.
 4 What stays open
 =================
 
-The flat check of the top fails at TT and FF in release 1.1, and is a
+The release run of commit ``1e2c369`` gave the same figures before the ECO,
+and after the ECO the flat check passed hold (+7.2 ps at FF) but missed
+setup at SS on the south overlap outputs (-13.8 ps on
+``ovl_s_out_data[21]``, TNS -169.8 ps), where the sign-off command gave
++38.4 ps. The flat check of the top fails in release 1.1, and is a
 listed miss. With the slices flat, the window between the south overlap
 outputs' hold at FF and their setup at SS is about 6 ps wide for the
 buffers that the repair adds (attempt 3 is 1.0 ps short of it). Not
