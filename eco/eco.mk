@@ -87,7 +87,7 @@ $(ECO_RESULTS)/route/$(LEVEL).odb: $(ECO_RESULTS)/route/inputs.sha
 	$(call logged,eco,$(ECO_ENVIRONMENT) $(LAYOUT) eco/$(LEVEL)_eco.tcl)
 	@$(LAYOUT_LOG) $(@D)/eco.log
 
-$(ECO_RESULTS)/final/inputs.sha: $(ECO_RESULTS)/route/$(LEVEL).odb $(LEVEL_FLOW)/finish.tcl FORCE
+$(ECO_RESULTS)/final/inputs.sha: $(ECO_RESULTS)/route/$(LEVEL).odb $(LEVEL_FLOW)/finish.tcl $(LEVEL_SCRIPTS) FORCE
 	$(write_stamp)
 
 $(ECO_RESULTS)/final/$(LEVEL).odb: $(ECO_RESULTS)/final/inputs.sha

@@ -77,17 +77,26 @@ eco_write_lines $folder/replaced_timing.rpt [eco_corner_slacks $timing_corners]
 # store 19 ps late at global route, since the rebuilt gates of rule 3 add a
 # stage to them and the raised capacitance slows their wires. As in the
 # slice's ECO, the paths that are still late then may take SLVT, and hold
-# is repaired again without it, so that no hold buffer is of SLVT.
+# is repaired again without it, so that no hold buffer is of SLVT. As in
+# the top's flow, the hold repairs and a last setup pass hold the overlap
+# outputs to the tightened budgets of flow/nle/setup.tcl, after the design
+# has been repaired to the constraints' own.
 global_route -start_incremental
 run_hook before_repair
 run_hook before_clocked_repair
+run_hook before_eco_repair
 set_dont_use $kit_slvt
 repair_timing -setup -setup_margin $setup_margin
+overlap_output_budgets 1
 repair_timing -hold -hold_margin $hold_margin
+overlap_output_budgets 0
 unset_dont_use $kit_slvt
 repair_timing -setup -setup_margin $setup_margin
+overlap_output_budgets 1
+repair_timing -setup -setup_margin $setup_margin
 set_dont_use $kit_slvt
 repair_timing -hold -hold_margin $hold_margin
+overlap_output_budgets 0
 detailed_placement
 check_placement
 global_connect
@@ -125,6 +134,7 @@ for {set pass 1} {$pass <= $route_passes} {incr pass} {
 global_connect
 save_stage route
 extract_kit_parasitics
+write_spef $folder/$flow_level.spef
 
 set markers    [route_violations $folder/drc.rpt]
 set violations [route_faults $folder/drc.rpt]

@@ -229,8 +229,7 @@ estimate_parasitics -placement
 run_hook before_repair
 run_hook before_clocked_repair
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_clocked_timing
 
 detailed_placement
 check_placement

@@ -18,15 +18,32 @@ file mkdir $flow_results/final
 # the delay chain keeps its footprint and wires in the other threshold
 # voltage, so the balance is trimmed here on the route stage's parasitics.
 # The ECO keeps the chain as routed.
+read_spef $flow_results/route/$flow_level.spef
 if {[info exists ::env(ECO_START)]} {
     puts "finish: delay chain kept as routed"
 } else {
-    read_spef $flow_results/route/$flow_level.spef
     set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == nle_slice"] -filter "name == clk"]
     set errors [trim_delay_chain $slice_pins]
     puts "finish: delay chain [lmap cell [get_cells clock_delay*] { get_property $cell ref_name }]"
     puts "finish: lead errors [join [dict values [dict map {corner error} $errors { format "%s %+.1f" $corner $error }]] ", "] ps"
 }
+
+# ----------------------------------------------------------------------------
+# Setup on the routed wires
+# ----------------------------------------------------------------------------
+
+# The repairs ahead of detailed routing aim at the setup margin on global
+# routes, and detailed routing took the ECO's worst path 5 to 10 ps lower,
+# below zero in some builds (runs/top_flat_overlap_hold.rst). A cell keeps
+# its footprint and wires in another threshold voltage, so the paths still
+# under the target are swapped to a faster flavour here, on the route
+# stage's extracted wires, with the overlap outputs held to the tightened
+# budgets. SLVT is allowed where the stage before allowed it (the ECO).
+overlap_output_budgets 1
+set swaps [swap_late_paths [info exists ::env(ECO_START)]]
+overlap_output_budgets 0
+puts [format "finish: %d cells swapped to a faster threshold voltage, setup %.1f ps at SS, hold %.1f ps at FF" \
+    $swaps [worst_slack -corner SS -max] [worst_slack -corner FF -min]]
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -34,8 +34,7 @@ report_checks -path_delay min -scenes FF -group_path_count 1 -format end >> $flo
 global_route -start_incremental
 run_hook before_repair
 run_hook before_clocked_repair
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_clocked_timing
 
 detailed_placement
 check_placement

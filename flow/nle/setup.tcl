@@ -84,6 +84,44 @@ set timing_corners {SS FF}
 set setup_margin   20
 set hold_margin    10
 
+# The overlap output budgets count from the register nearest the mean
+# clock arrival. With the slice views that is a register of the top, whose
+# clock path shares the top's tree with the overlap output registers. With
+# the slices flat it may lie in a slice, whose clock path shares only the
+# clk port with them, so that the flat check then gets no reconvergence
+# credit and reads those outputs about 16.5 ps tighter on hold at FF and
+# 23 to 28 ps tighter on setup at SS (runs/top_flat_overlap_hold.rst). The
+# repairs therefore hold the overlap outputs to budgets tighter by these
+# allowances on both sides, in passes of their own after the design has
+# been repaired to the constraints' budgets, and the constraints' budgets
+# come back after each repair. With the setup side tightened, a hold buffer
+# cannot take an overlap output's setup below the allowance.
+set overlap_setup_allowance 35
+set overlap_hold_allowance  16
+
+# Overlap output budgets, tightened by the allowances above (tight 1) or as
+# the constraints give them (tight 0).
+proc overlap_output_budgets {tight} {
+    global sdc_overlap_out sdc_overlap_out_min overlap_setup_allowance overlap_hold_allowance
+    set ports [get_ports {ovl_n_out_* ovl_s_out_*}]
+    set reference [at_mean_arrival clk]
+    set setup_extra [expr {$tight ? $overlap_setup_allowance : 0}]
+    set hold_extra  [expr {$tight ? $overlap_hold_allowance : 0}]
+    set_output_delay {*}$reference -max [expr {$sdc_overlap_out + $setup_extra}] $ports
+    set_output_delay {*}$reference -min [expr {$sdc_overlap_out_min - $hold_extra}] $ports
+}
+
+# Setup at SS to the constraints' budgets, then setup and hold with the
+# overlap outputs held to the tightened ones.
+proc repair_clocked_timing {} {
+    global setup_margin hold_margin
+    repair_timing -setup -setup_margin $setup_margin
+    overlap_output_budgets 1
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    overlap_output_budgets 0
+}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -229,4 +267,84 @@ proc open_clocked_stage {previous} {
     estimate_parasitics -placement
     set ::clock_tree_built 1
     read_sdc constraints/$flow_level.func.sdc
+}
+
+# ----------------------------------------------------------------------------
+# Threshold swaps on the routed wires
+# ----------------------------------------------------------------------------
+
+# Setup slack at SS to aim for, and hold slack at FF that a swap may not
+# take the design below (ps)
+set swap_setup_target 10
+set swap_hold_floor    5
+
+# The next faster flavour of a cell, or "" where there is none in the
+# database or the flavour is not allowed
+proc faster_master {name allow_slvt} {
+    if {[string match *_ASAP7_75t_R $name]} {
+        set next [string map {_ASAP7_75t_R _ASAP7_75t_L} $name]
+    } elseif {$allow_slvt && [string match *_ASAP7_75t_L $name]} {
+        set next [string map {_ASAP7_75t_L _ASAP7_75t_SL} $name]
+    } else {
+        return ""
+    }
+    if {[[ord::get_db] findMaster $next] eq "NULL" || ![llength [get_lib_cells -quiet */$next]]} {
+        return ""
+    }
+    return $next
+}
+
+# Data cells of a path: the instances of its output pins that drive no clock
+proc path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[catch {get_cells -quiet -of_objects $pin} cell] || $cell eq ""} continue
+        if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
+        if {[get_property $cell is_macro]} continue
+        lappend cells $cell
+    }
+    return $cells
+}
+
+# Swaps every data cell of the worst SS path to its next faster flavour,
+# round by round, while paths lie under the target. A round is taken back,
+# and its endpoint passed by, where the endpoint gains nothing or the worst
+# FF hold slack falls under the floor (or under its start, where that is
+# lower). A cell keeps its footprint and pins
+# in each flavour, so no wire or placement changes. Returns the swaps.
+proc swap_late_paths {allow_slvt} {
+    global swap_setup_target swap_hold_floor
+    set hold_floor [expr {min($swap_hold_floor, [worst_slack -corner FF -min])}]
+    set swaps 0
+    set done {}
+    for {set round 0} {$round < 400} {incr round} {
+        set path ""
+        foreach candidate [find_timing_paths -path_delay max -corner SS -sort_by_slack \
+                               -group_path_count 100 -endpoint_path_count 1 -slack_max $swap_setup_target] {
+            if {[get_full_name [get_property $candidate endpoint]] ni $done} {
+                set path $candidate
+                break
+            }
+        }
+        if {$path eq ""} break
+        set slack [get_property $path slack]
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set changed {}
+        foreach cell [path_cells $path] {
+            set master [get_property $cell ref_name]
+            set next [faster_master $master $allow_slvt]
+            if {$next eq ""} continue
+            replace_cell $cell $next
+            lappend changed $cell $master
+        }
+        set after [get_property [lindex [find_timing_paths -path_delay max -corner SS -to [get_property $path endpoint]] 0] slack]
+        if {![llength $changed] || $after < $slack + 0.1 || [worst_slack -corner FF -min] < $hold_floor} {
+            foreach {cell master} $changed { replace_cell $cell $master }
+            lappend done $endpoint
+            continue
+        }
+        incr swaps [expr {[llength $changed] / 2}]
+    }
+    return $swaps
 }
