@@ -96,7 +96,7 @@ set hold_margin    10
 # been repaired to the constraints' budgets, and the constraints' budgets
 # come back after each repair. With the setup side tightened, a hold buffer
 # cannot take an overlap output's setup below the allowance.
-set overlap_setup_allowance 35
+set overlap_setup_allowance 45
 set overlap_hold_allowance  16
 
 # Overlap output budgets, tightened by the allowances above (tight 1) or as
