@@ -46,11 +46,29 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 30    nle         flat timing FAIL  -32.6      -686.0 +7.3       n/a        n/a    n/a         ``top_flat_overlap_hold``
 31    nle         flat timing FAIL  -7.1       -81.5  +7.1       n/a        n/a    n/a         ``top_flat_overlap_hold``
 32    nle         flat timing FAIL  -1.0       -1.2   +6.9       n/a        n/a    n/a         ``top_flat_overlap_hold``
-33    nle_slice   release PASS      +44.6      0      +12.1      0          0      3,570 um2   ``release_1_1``
-34    nle         release PASS      +53.1      0      +6.7       0          0      2,858 um2   ``release_1_1``
-35    nle_slice   ECO release PASS  +41.7      0      +12.6      0          0      4,421 um2   ``release_1_1``
-36    nle         ECO release PASS  +30.0      0      +6.8       0          0      3,169 um2   ``release_1_1``
-37    nle         flat timing FAIL  -13.8      -169.8 +7.2       n/a        n/a    n/a         ``release_1_1``
+33    nle_slice   release PASS      +44.6      0      +12.1      0          0      3,570 um2   ``release_1_1_1e2c369``
+34    nle         release PASS      +53.1      0      +6.7       0          0      2,858 um2   ``release_1_1_1e2c369``
+35    nle_slice   ECO release PASS  +41.7      0      +12.6      0          0      4,421 um2   ``release_1_1_1e2c369``
+36    nle         ECO release PASS  +30.0      0      +6.8       0          0      3,169 um2   ``release_1_1_1e2c369``
+37    nle         flat timing FAIL  -13.8      -169.8 +7.2       n/a        n/a    n/a         ``release_1_1_1e2c369``
+38    nle         flat timing FAIL  -4.0       -8.9   +7.7       n/a        n/a    n/a         ``top_flat_overlap_hold``
+39    nle         ECO flat FAIL     -8.6       -29.1  +9.2       n/a        n/a    n/a         ``top_flat_overlap_hold``
+40    nle         flat timing PASS  +4.3       0      +6.7       n/a        n/a    n/a         ``top_flat_overlap_hold``
+41    nle         ECO flat FAIL     -3.9       -3.9   +7.5       n/a        n/a    n/a         ``top_flat_overlap_hold``
+42    nle         flat timing FAIL  -3.1       -5.9   +5.8       n/a        n/a    n/a         ``top_flat_overlap_hold``
+43    nle         flat timing PASS  +28.6      0      +8.2       n/a        n/a    n/a         ``top_flat_overlap_hold``
+44    nle         ECO flat FAIL     -12.7      -117.9 +7.5       n/a        n/a    n/a         ``top_flat_overlap_hold``
+45    nle         flat timing PASS  +5.0       0      +8.2       n/a        n/a    n/a         ``top_flat_overlap_hold``
+46    nle         ECO flat FAIL     -3.3       -3.3   +6.9       n/a        n/a    n/a         ``top_flat_overlap_hold``
+47    nle         flat timing PASS  +12.1      0      +7.3       n/a        n/a    n/a         ``top_flat_overlap_hold``
+48    nle         ECO flat FAIL     -13.1      -37.7  +7.5       n/a        n/a    n/a         ``top_flat_overlap_hold``
+49    nle         flat timing FAIL  -1.3       -1.3   +7.6       n/a        n/a    n/a         ``top_flat_overlap_hold``
+50    nle         ECO flat FAIL     -1.4       -1.4   +9.9       n/a        n/a    n/a         ``top_flat_overlap_hold``
+51    nle         ECO flat PASS     +2.6       0      +8.8       n/a        n/a    n/a         ``top_flat_overlap_hold``
+52    nle         ECO flat FAIL     -10.9      -16.8  +7.9       n/a        n/a    n/a         ``top_flat_overlap_hold``
+53    nle         ECO flat PASS     +5.0       0      +8.8       n/a        n/a    n/a         ``top_flat_overlap_hold``
+54    nle         flat timing PASS  +16.4      0      +7.3       n/a        n/a    n/a         ``top_flat_overlap_hold``
+55    nle         ECO flat PASS     +15.2      0      +7.9       n/a        n/a    n/a         ``top_flat_overlap_hold``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -67,12 +85,16 @@ top with an overlap output budget of 250 ps and its ECO, which was taken
 back. Runs 19 to 22 are the release run of commit ``e542bb1``, from a fresh
 clone, whose figures equal those of the closure's whole runs on the same
 files. Runs 23 to 25 are the top with the overlap output
-registers at facing pins and its ECO, from the flow's own final reports.
+registers at facing pins and its ECO, from the flow's own final reports. Runs 38 to 55 are the
+flat timing checks of attempts 4 to 14 on the overlap outputs, before the
+ECO ("flat timing") and after it ("ECO flat"), with the flat check's own
+figures; attempts 8, 11 and 13 share one top before the ECO (run 45), as
+do 9 and 12 (run 47).
 Run 26 is the top's ECO with SLVT for the paths still late, from the flow's
 final report, and runs 27 and 28 are the whole sign-off runs of that build
 (commit ``c1dca4e``). Runs 29 to 32 are the flat timing check of the top
 with the slices flat, on that build and on three attempts at the overlap
 outputs' hold that were not kept; their WNS and hold are the flat ones at
 SS and FF.
-Runs 33 to 36 are the release run of commit ``1e2c369`` (release 1.1), and
+Runs 33 to 36 are the first release run of release 1.1 (commit ``1e2c369``), and
 run 37 is its flat timing check of the ECO'd top.

@@ -1,34 +1,34 @@
 name,figure,value
 nle,bench_latency_cycles,13
 nle,bench_positions_per_cycle,4
-nle,cell_area_um2,2858.12
+nle,cell_area_um2,2915.31
 nle,core_area_um2,84413.7
 nle,die_area_um2,84755.5
 nle,excepted_endpoints,724
 nle,exceptions,7
-nle,hold_slack_ns,0.006743
+nle,hold_slack_ns,0.007149
 nle,max_delays_ns,0.9756
 nle,period_ns,0.9756
-nle,power_mw,96.6136
-nle,setup_slack_ns,0.053088
+nle,power_mw,96.7404
+nle,setup_slack_ns,0.04524
 nle,synth_cells,14184
 nle,timed_endpoints,19545
-nle,wire_length_um,329437
+nle,wire_length_um,329809
 nle_eco,bench_latency_cycles,13
 nle_eco,bench_positions_per_cycle,4
-nle_eco,cell_area_um2,3168.98
+nle_eco,cell_area_um2,3208.43
 nle_eco,core_area_um2,84413.7
 nle_eco,die_area_um2,84755.5
 nle_eco,excepted_endpoints,724
 nle_eco,exceptions,7
-nle_eco,hold_slack_ns,0.006807
+nle_eco,hold_slack_ns,0.00742
 nle_eco,max_delays_ns,0.9756
 nle_eco,period_ns,0.9756
-nle_eco,power_mw,108.483
-nle_eco,setup_slack_ns,0.029984
+nle_eco,power_mw,108.586
+nle_eco,setup_slack_ns,0.038761
 nle_eco,synth_cells,15444
 nle_eco,timed_endpoints,19545
-nle_eco,wire_length_um,342523
+nle_eco,wire_length_um,341301
 nle_slice,bench_latency_cycles,13
 nle_slice,bench_positions_per_cycle,4
 nle_slice,cell_area_um2,3569.64

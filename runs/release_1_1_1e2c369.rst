@@ -1,10 +1,14 @@
 .. ============================================================================
-.. release_1_1.rst : release run of commit 1e2c369
+.. release_1_1_1e2c369.rst : first release run of release 1.1, commit 1e2c369
 .. ============================================================================
 
-=====================================
-Run record: release 1.1
-=====================================
+==================================================
+Run record: first release run of 1.1 (1e2c369)
+==================================================
+
+This run was the first release run of release 1.1. It passed the sign-off
+command at all four configurations but not the own flat timing check, so
+release 1.1 was declared again on a later commit (``runs/release_1_1.rst``).
 
 Commit ``1e2c369`` was cloned afresh into an empty folder with an empty
 build folder and judged by ``make signoff SIGNOFF_FLAGS=--release``. The
