@@ -299,12 +299,12 @@ are estimates.
 ========================================== ============= ================= ========= ===========
 Figure                                     ``nle_slice`` ``nle_slice_eco`` ``nle``   ``nle_eco``
 ========================================== ============= ================= ========= ===========
-Cells (no taps or fill)                    27,983        34,807            20,601    22,564
-Setup slack, SS (ps)                       +44.6         +41.7             +53.1     +30.0
-Hold slack, FF (ps)                        +12.1         +12.6             +6.7      +6.8
-Power (mW)                                 16.6          19.4              96.6      108.5
+Cells (no taps or fill)                    27,983        34,807            20,657    22,289
+Setup slack, SS (ps)                       +44.6         +41.7             +45.2     +38.8
+Hold slack, FF (ps)                        +12.1         +12.6             +7.1      +7.4
+Power (mW)                                 16.6          19.4              96.7      108.6
 Slice insertion delay, SS (ps)             139.8         142.7             n/a       n/a
-Clock arrival at the slice pins, SS (ps)   n/a           n/a               168-170   169-171
+Clock arrival at the slice pins, SS (ps)   n/a           n/a               169-170   170-171
 ========================================== ============= ================= ========= ===========
 
 The routed netlists of release 1.0 hold 7,751 instances of a banned cell
@@ -312,9 +312,10 @@ in the slice and 3,290 in the top, counted against the ECO's list, and the
 ECO replaces every one (``runs/nle_slice_eco.rst`` gives the slice's by
 rule). An earlier count of 3,599 and 2,064 in these notes did not match
 those netlists and was taken out. The ECO's setup repair under the raised wire capacitance adds 6,349 buffers
-in the slice and 1,152 in the top. The slice's insertion delay rises by
+in the slice and 1,152 in the top (counted on the build of commit
+``1e2c369``; the top's count was not taken again on release 1.1's). The slice's insertion delay rises by
 2.9 ps, and the top keeps its delay chain as routed, so the slices'
-registers stay within 3.3 ps of the top's at every corner after the ECO.
+registers stay within 2.8 ps of the top's at every corner after the ECO.
 The top's power counts each slice at its own run's figure.
 
 10 Pin order

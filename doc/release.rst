@@ -12,7 +12,7 @@ NLE releases
 1.1 Contents
 ------------
 
-Release 1.1 is commit ``1e2c369``. It changes the top for the overlap
+Release 1.1 is commit ``82335cd``. It changes the top for the overlap
 links between neighbor blocks (review S5): each overlap output has a
 register of its own beside its pins, the south overlap pins face the north
 ones of the block below at the same x and layer, and the outputs are held
@@ -20,7 +20,12 @@ to 230 ps from the mean clock arrival, derived in the specification
 (section 9.5) from the neighbor's input budget, the longest link and the
 skew between blocks. The slice is unchanged. The RTL is frozen at commit
 ``c71b9e0``. The top's ECO repairs the paths still late without SLVT with
-SLVT allowed (``runs/top_eco_slvt.rst``). The release adds the link check
+SLVT allowed (``runs/top_eco_slvt.rst``). The top's repairs and its ECO
+hold the overlap outputs to budgets 45 ps tighter on setup and 16 ps
+tighter on hold than the constraints, so that they also pass with the
+slices flat, and the finish stage of the top and of its ECO swaps the
+cells of routed paths still under 10 ps to a faster threshold voltage
+(``runs/top_flat_overlap_hold.rst``). The release adds the link check
 (``make check-links``), the power-up run, the banned-cell derivation, the
 ``ERRSCALE`` change run and the drop check at column B's bump offsets.
 
@@ -30,20 +35,26 @@ SLVT allowed (``runs/top_eco_slvt.rst``). The release adds the link check
 The release was judged by one run from a fresh clone with an empty build
 folder, ``make signoff SIGNOFF_FLAGS=--release``, which also builds the
 hand-off views and runs the link check. All four sign-off runs gave
-SIGNOFF PASS, in 131 minutes. Every own check passed but the flat
-timing of the top before and after the ECO, which is the open item below. The verdicts and
+SIGNOFF PASS, and every own check passed, the flat timing of the top
+before and after the ECO included, in 113.4 minutes. The verdicts and
 figures are in ``runs/release_1_1.rst``, and the README's table gives
 them.
+
+A first release run of 1.1, of commit ``1e2c369``, gave SIGNOFF PASS at
+all four configurations but failed the flat timing check of the top (hold
+of the overlap outputs at FF before the ECO, setup of the south ones at SS
+after it); its record is ``runs/release_1_1_1e2c369.rst``. Release 1.1 is
+the later commit.
 
 1.3 Open items
 --------------
 
 The sign-off pending list is empty.
 
-* The flat timing check of the top misses hold on the overlap outputs
-  with the slices flat (-7.7 ps at FF, -3.1 ps at TT before the ECO),
-  and misses setup on the south overlap outputs after the ECO (-13.8 ps
-  at SS). Three repairs were tried and not kept
+* The overlap outputs pass the flat timing check with 15.2 ps of setup at
+  SS and 8.1 ps of hold at FF. Which register is nearest the mean clock
+  arrival, from which their budgets count, changes between builds, and
+  moved them by 10 to 28 ps in the attempts
   (``runs/top_flat_overlap_hold.rst``).
 * The drop at column B's bump offsets was judged on the top before the
   ECO only (``runs/top_column_b_drop.rst``).

@@ -163,8 +163,9 @@ Case                         Deliberate bug
 ============================ ==============================================
 
 The checkers are not part of the sign-off bench, which must not reach inside
-the design, so they do not count in its mutant check. In the release run
-of commit ``1e2c369`` (release 1.1), 30 of 30 and 19 of 20 mutants are
+the design, so they do not count in its mutant check. In the first release
+run of 1.1 (commit ``1e2c369``) and in the release run of commit ``82335cd``,
+30 of 30 and 19 of 20 mutants are
 caught at the top and 30 of 30 and 18 of 20 at the slice, the three mutants
 above survive, and the bench covers every line and branch of the RTL at both
 levels (545 lines and 166 branches at the top, 126 and 23 at the slice).

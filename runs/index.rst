@@ -69,6 +69,10 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 53    nle         ECO flat PASS     +5.0       0      +8.8       n/a        n/a    n/a         ``top_flat_overlap_hold``
 54    nle         flat timing PASS  +16.4      0      +7.3       n/a        n/a    n/a         ``top_flat_overlap_hold``
 55    nle         ECO flat PASS     +15.2      0      +7.9       n/a        n/a    n/a         ``top_flat_overlap_hold``
+56    nle_slice   release PASS      +44.6      0      +12.1      0          0      3,570 um2   ``release_1_1``
+57    nle         release PASS      +45.2      0      +7.1       0          0      2,915 um2   ``release_1_1``
+58    nle_slice   ECO release PASS  +41.7      0      +12.6      0          0      4,421 um2   ``release_1_1``
+59    nle         ECO release PASS  +38.8      0      +7.4       0          0      3,208 um2   ``release_1_1``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -89,7 +93,8 @@ registers at facing pins and its ECO, from the flow's own final reports. Runs 38
 flat timing checks of attempts 4 to 14 on the overlap outputs, before the
 ECO ("flat timing") and after it ("ECO flat"), with the flat check's own
 figures; attempts 8, 11 and 13 share one top before the ECO (run 45), as
-do 9 and 12 (run 47).
+do 9 and 12 (run 47). Runs 56 to 59 are the release run of release 1.1
+(commit ``82335cd``), whose own checks all passed.
 Run 26 is the top's ECO with SLVT for the paths still late, from the flow's
 final report, and runs 27 and 28 are the whole sign-off runs of that build
 (commit ``c1dca4e``). Runs 29 to 32 are the flat timing check of the top

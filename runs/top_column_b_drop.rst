@@ -2,9 +2,9 @@
 .. top_column_b_drop.rst : the top's static drop at other bump offsets
 .. ============================================================================
 
-=======================================================
+==========================================================
 Run record: the top's drop at the bump offsets of column B
-=======================================================
+==========================================================
 
 1 Why
 =====
@@ -89,3 +89,24 @@ less than 0.03 points.
   compared with each other at the same settings.
 * Six offsets were run, not every offset of the 50 um pitch. The slices'
   own drop (0.5% at most) comes on top, as for column A.
+
+5 Release 1.1
+=============
+
+``make column-b-drop`` was run again on the routed top before the ECO of
+commit ``115d7f7``'s files (the build of the record run of
+``runs/signoff.csv``, whose files equal release 1.1's), whose overlap
+output repairs and finish-stage swaps changed some cells but not the grid.
+Every offset passes again, within 0.011 points of the figures above.
+
+============= ======== ========
+Offset        VDD      VSS
+============= ======== ========
+column_a      1.051%   1.110%
+column_b      1.073%   1.061%
+shift_40_10   1.195%   0.987%
+shift_20_40   1.070%   1.159%
+shift_20_10   1.084%   1.063%
+shift_40_30   1.150%   1.057%
+============= ======== ========
+
