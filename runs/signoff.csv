@@ -16,19 +16,19 @@ nle,timed_endpoints,19545
 nle,wire_length_um,329809
 nle_eco,bench_latency_cycles,13
 nle_eco,bench_positions_per_cycle,4
-nle_eco,cell_area_um2,3208.43
+nle_eco,cell_area_um2,3169.36
 nle_eco,core_area_um2,84413.7
 nle_eco,die_area_um2,84755.5
 nle_eco,excepted_endpoints,724
 nle_eco,exceptions,7
-nle_eco,hold_slack_ns,0.00742
+nle_eco,hold_slack_ns,0.007752
 nle_eco,max_delays_ns,0.9756
 nle_eco,period_ns,0.9756
-nle_eco,power_mw,108.586
-nle_eco,setup_slack_ns,0.038761
-nle_eco,synth_cells,15444
+nle_eco,power_mw,104.927
+nle_eco,setup_slack_ns,0.020725
+nle_eco,synth_cells,15038
 nle_eco,timed_endpoints,19545
-nle_eco,wire_length_um,341301
+nle_eco,wire_length_um,339959
 nle_slice,bench_latency_cycles,13
 nle_slice,bench_positions_per_cycle,4
 nle_slice,cell_area_um2,3569.64
