@@ -377,6 +377,32 @@ $(RESULTS)/cell_classes.txt: $(addprefix $(CELL_FOLDER)/,$(addsuffix .txt,$(CELL
 cell-classes: $(RESULTS)/cell_classes.txt
 
 # ----------------------------------------------------------------------------
+# Hold buffers of the top's global-route repair
+# ----------------------------------------------------------------------------
+
+# Each group of the buffers that the top's global-route repair added, by
+# the pins they serve, with its slack with and without its buffers, in
+# build/nle/hold_groups/ (runs/top_tree_skew.rst). The databases are read
+# as they stand and never rebuilt for this.
+HOLD_FOLDER := $(RESULTS)/hold_groups
+HOLD_RUN     = HOLD_CTS_NAMES=$(HOLD_FOLDER)/cts_names.txt $(LAYOUT) flow/nle/hold_groups.tcl
+
+.PHONY: hold-groups
+hold-groups:
+	@test "$(LEVEL)" = nle || { echo "hold-groups: LEVEL=nle only"; exit 1; }
+	@rm -rf $(HOLD_FOLDER) && mkdir -p $(HOLD_FOLDER)
+	@for group in names list; do \
+	  output=$(HOLD_FOLDER)/$$group.txt; [ $$group = names ] && output=$(HOLD_FOLDER)/cts_names.txt; \
+	  HOLD_GROUP=$$group HOLD_OUTPUT=$$output $(HOLD_RUN) > $(HOLD_FOLDER)/$$group.log 2>&1 \
+	    || { tail -30 $(HOLD_FOLDER)/$$group.log; exit 1; }; \
+	done
+	@for group in $$(awk '$$1 == "group" { print $$2 }' $(HOLD_FOLDER)/list.txt); do \
+	  HOLD_GROUP=$$group HOLD_OUTPUT=$(HOLD_FOLDER)/$$group.txt $(HOLD_RUN) > $(HOLD_FOLDER)/$$group.log 2>&1 \
+	    || { echo "hold-groups: $$group failed, see $(HOLD_FOLDER)/$$group.log"; exit 1; }; \
+	done
+	@( grep -h '^group' $(HOLD_FOLDER)/list.txt; grep -h '^without' $(HOLD_FOLDER)/*.txt ) | tee $(HOLD_FOLDER)/summary.txt
+
+# ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 
