@@ -6,10 +6,85 @@
 NLE releases
 =====================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Contents
+------------
+
+Release 1.2 is commit ``de1099c``. It reworks the kit-update ECO of
+both levels for power and area, changes neither the RTL nor the bench, and
+rebuilds the top with the register file's read path clocked from one
+branch of its tree.
+
+* The slice ECO takes each banned gate's form from the start's slack
+  (absorbed lone inverters, unit-drive twins only with 45 ps at both ends,
+  ``OA332x1`` with an inverter for an ``OAI322xp33``, parity absorption
+  into XOR and XNOR loads), repairs to the flow's margins with hold capped
+  at the start's own, and then recovers on the routed slice: trial removal
+  of the repair's buffers, the next smaller cell where the slack allows,
+  and SLVT back to LVT (``eco/README.rst``, ``runs/slice_eco_cost.rst``).
+* The top's tree copies the register file's read-path leaves onto the leaf
+  net nearest the read data (``flow/nle/cts.tcl``), the top's ECO keeps
+  the logic's form in its setup repair, recovers SLVT on the routed top,
+  and no longer needs the hook ``before_eco_repair``, which is gone
+  (``runs/top_tree_skew.rst``).
+* The link check pairs pins by name as well as by position, and shows the
+  miss of release 1.0's south overlap outputs
+  (``runs/links_release_1_0.rst``); ``make release-pictures`` draws the
+  README's pictures from the build folder; ``make column-b-drop-eco`` runs
+  the drop at column B's offsets on the ECO'd top; ``make eco-cost`` and
+  ``make hold-groups`` give the figures of the ECO's cost and of the top's
+  hold buffers.
+
+1.2 Build and judgement
+-----------------------
+
+The release was judged by one run from a fresh clone of ``de1099c`` with
+an empty build folder, ``make signoff SIGNOFF_FLAGS=--release``, from
+12:32:50 to 13:34:50 UTC (62.0 minutes). All four sign-off runs gave
+SIGNOFF PASS with the release bars, their ``record`` checks included, and
+every own check passed: floorplan and stage checks, scan shift, four-state,
+power-up, assertion and bench-case runs, the flat timing of the top before
+and after the ECO with the clock balance, the hand-off views and the link
+check. The verdicts and figures are in ``runs/release_1_2.rst``, and the
+README's tables give them.
+
+The rows of ``runs/signoff.csv`` that the release run compared came from
+whole runs with ``--record`` of the ECOs on a working build of the same
+layout inputs (commits ``7a3d174`` and ``fb7f0a1``). A first release run,
+of commit ``e16bfae``, stopped at the slice ECO's ``record`` check because
+the file still held release 1.1's ECO figures. CI (``.ci/run``) passed on
+``de1099c`` with an empty HOME in 445 s.
+
+1.3 Open items
+--------------
+
+``signoff/pending`` holds three rows of the project's own, which the
+sign-off command does not judge:
+
+* ``eco_repair_share``: the slice ECO's repair adds 1,074 cells against a
+  third of release 1.1's repair (979), after the three attempts of
+  ``runs/slice_eco_cost.rst``; the best figure, 929 at commit
+  ``3035623``, left the top 8 cells over its own target.
+* ``top_hold_buffers``: 158 of the top's global-route hold buffers, on the
+  slice outputs into the lanes' output registers, are needed by no margin
+  (+13.4 ps without them) and were not taken out
+  (``runs/top_tree_skew.rst``, section 6).
+* ``top_lms_skew``: the LMS engine's paths into the coefficient store
+  still see the launch clock later than the capture clock. The targets
+  that it set for the top's ECO are met without fixing it.
+
+Thin margins: the flat hold at FF on the overlap outputs is +2.2 ps
+before and after the ECO, and the slice ECO's flow ends at +5.9 ps of
+setup after the buffer trials (sign-off +13.2 ps). The open items of
+release 1.1 below still apply. Its top ECO's SLVT share of 6.7% is 0.8%
+in this release.
+
+2 Release 1.1
+=============
+
+2.1 Contents
 ------------
 
 Release 1.1 is commit ``82335cd``. It changes the top for the overlap
@@ -29,7 +104,7 @@ cells of routed paths still under 10 ps to a faster threshold voltage
 (``make check-links``), the power-up run, the banned-cell derivation, the
 ``ERRSCALE`` change run and the drop check at column B's bump offsets.
 
-1.2 Build and judgement
+2.2 Build and judgement
 -----------------------
 
 The release was judged by one run from a fresh clone with an empty build
@@ -46,7 +121,7 @@ of the overlap outputs at FF before the ECO, setup of the south ones at SS
 after it); its record is ``runs/release_1_1_1e2c369.rst``. Release 1.1 is
 the later commit.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The sign-off pending list is empty.
@@ -61,10 +136,10 @@ The sign-off pending list is empty.
 * The items of release 1.0 below still apply, except the first, which
   this release closes.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.0 is commit ``e542bb1`` of this repository. It holds the
@@ -77,7 +152,7 @@ LEF, Liberty, netlists, SPEF, mode constraints and pin tables of every level
 before and after the ECO are not kept in the repository. ``make handoff``
 builds them into ``build/handoff`` from the release's files alone.
 
-2.2 Build and judgement
+3.2 Build and judgement
 -----------------------
 
 The release was judged by one run from a fresh clone with an empty build
@@ -91,7 +166,7 @@ the clock balance before and after the ECO). All four runs gave SIGNOFF
 PASS and every own check passed, in 62.5 minutes. The verdicts and figures
 are in ``runs/release_1_0.rst``, and the README's table gives them.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The sign-off pending list is empty. The items below are not failures of a

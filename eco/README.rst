@@ -164,42 +164,57 @@ Target                  Result
 5 Results
 =========
 
-The slice ECO gave the figures below. Slack is at the slow corner for setup
-and at the fast corner for hold. The start figures with the kit come from
-the slice's own sign-off run, those under the raised capacitance from
-``eco-start-timing``, and those after the ECO from the sign-off run of
-``signoff/nle_slice_eco.toml``. The start could not be signed off under the
-update, because the updated Liberty has no timing for its banned cells.
+The slice ECO of release 1.2 gave the figures below. Slack is at the slow
+corner for setup and at the fast corner for hold. The start figures with
+the kit come from the slice's own sign-off run, those under the raised
+capacitance from ``eco-start-timing``, and those after the ECO from the
+whole sign-off run of ``signoff/nle_slice_eco.toml`` on the working build
+of commit ``7a3d174`` (recorded in ``runs/signoff.csv``), which the
+release run of release 1.2 repeats (``runs/release_1_2.rst``). Release
+1.1's ECO is in the last column. The start could not be signed off under
+the update, because the updated Liberty has no timing for its banned
+cells.
 
-=============================== =============== =============== ===============
-Figure                          Start, kit      Start, update   After the ECO
-=============================== =============== =============== ===============
-Banned instances                7,751           7,751           0
-Cells (no taps or fill)         27,983          27,983          34,807
-Cell area                       3,570 um2       3,570 um2       4,421 um2
-Utilization                     51.4%           51.4%           62.4%
-SLVT share of cells             3.4%            3.4%            13.0%
-Setup slack, SS                 +44.6 ps        +23.7 ps        +41.7 ps
-Hold slack, FF                  +12.1 ps        +13.1 ps        +12.6 ps
-Clock latency, SS               148.9 ps        --              152.0 ps
-Power                           16.6 mW         --              19.4 mW
-Static IR drop                  0.42%           --              0.42%
-Router violations               0               --              0
-=============================== =============== =============== ===============
+=============================== ============ ============ ============ ============
+Figure                          Start, kit   Start,       After the    Release 1.1
+                                             update       ECO          ECO
+=============================== ============ ============ ============ ============
+Banned instances                7,751        7,751        0            0
+Cells (no taps or fill)         27,983       27,983       32,156       34,807
+Cell area                       3,570 um2    3,570 um2    4,139 um2    4,421 um2
+Utilization                     51.4%        51.4%        58.8%        62.4%
+SLVT share of cells             3.4%         3.4%         2.3%         13.0%
+Setup slack, SS                 +44.6 ps     +23.7 ps     +13.2 ps     +41.7 ps
+Hold slack, FF                  +12.1 ps     +13.1 ps     +13.1 ps     +12.6 ps
+Clock latency, SS               148.9 ps     --           151.7 ps     152.0 ps
+Power                           16.6 mW      --           18.5 mW      19.4 mW
+Static IR drop                  0.42%        --           0.42%        0.42%
+Router violations               0            --           0            0
+=============================== ============ ============ ============ ============
 
-Of the 7,751 banned instances, 4,940 were AOI21, AOI211, AOI22, AOI221,
-OAI21 and OAI22 gates that were taken at unit drive, 212 were SLVT inverters
-and buffers, and 2,599 were rebuilt, 1,289 of them ``OAI322xp33``. The
-replacement alone left setup at -222 ps at the slow corner, and the repair
-closed it by adding 3.1% to the cell area. Against the start, sign-off
-counts 10,012 cells added, 3,188 removed, 4,563 resized and 23,152 nets
-routed anew. Registers, the memory, the taps and the clock tree did not
-move.
+The ECO's log (``build/nle_slice_eco/route/eco.log``) counts the forms
+that the replacement took: 4,079 unit-drive twins, 749 split gates
+(non-inverting form and ``INVx1``), 270 gates that absorbed their lone
+inverter, 81 parity absorptions into XOR and XNOR loads, 1,239 small
+forms and 1,331 rebuilt gates, 7,749 of the 7,751 banned instances; the
+log has no line for the other two. The repair and the routing took the
+slice to 33,246 cells; the recoveries then took out 2,351 of the repair's
+buffers, made 941 cells smaller and put 746 SLVT cells back on LVT
+(``build/nle_slice_eco/route/eco.rpt``). Against the start, sign-off
+counts 8,453 cells added, 4,280 removed, 4,335 resized, 3,032 moved and
+21,400 nets routed anew. Registers, the memory, the taps and the clock tree
+did not move.
 
-The whole ECO takes under two minutes on eight threads (``make eco``), of
-which the replacement, repair and detailed route take 30 seconds. The clock
-latency that the top balances against rose by 3.1 ps at SS with the wire
-capacitance, so the top must take the ECO's views.
+Against the targets of release 1.2 (``doc/spec.rst``, section 11) the ECO
+meets the cells (32,156 against 32,827, release 1.1's replacement alone
+plus 3%, since that already lay above 31,500; ``runs/slice_eco_cost.rst``), the
+cell area (4,139 against 4,150 um2), the power (18.499 against 18.5 mW),
+the SLVT share (2.3% against 5%) and the slack, and misses the repair's
+share: 1,074 cells against 979 (``signoff/pending``, ``eco_repair_share``).
+
+The whole ECO takes a few minutes on eight threads (``make eco``). The
+clock latency that the top balances against rose by 2.8 ps at SS with the
+wire capacitance, so the top must take the ECO's views.
 
 6 Sign-off
 ==========
@@ -208,6 +223,6 @@ capacitance, so the top must take the ECO's views.
 slice's modes, port budgets, memories and allowed structure. Its corners
 read the updated Liberty and extraction rules, and its ``[frozen]`` table
 holds the ports, pins, pin order, outline, clock tree and the placement of
-every register, the memory and the taps against the routed slice. A whole
-run passed every check but ``record``, which needs a row for the ECO in
-``runs/signoff.csv``.
+every register, the memory and the taps against the routed slice. Its
+rows in ``runs/signoff.csv`` come from the whole run with ``--record`` of
+the working build of commit ``7a3d174`` (SIGNOFF PASS).

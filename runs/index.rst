@@ -104,6 +104,16 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 88    nle         release PASS      +39.9      0      +8.6       0          0      2,932 um2   ``release_1_2``
 89    nle_slice   ECO release FAIL  +13.2      0      +13.1      0          0      4,139 um2   ``release_1_2``
 90    nle         ECO sign-off FAIL +20.7      0      +7.8       0          0      3,169 um2   ``release_1_2``
+91    nle_slice   ECO sign-off PASS +13.2      0      +13.1      0          0      4,139 um2   ``release_1_2``
+92    nle         ECO sign-off PASS +20.7      0      +7.8       0          0      3,169 um2   ``release_1_2``
+93    nle_slice   release PASS      +44.6      0      +12.1      0          0      3,570 um2   ``release_1_2``
+94    nle         release PASS      +39.9      0      +8.6       0          0      2,932 um2   ``release_1_2``
+95    nle_slice   ECO release PASS  +13.2      0      +13.1      0          0      4,139 um2   ``release_1_2``
+96    nle         ECO release PASS  +20.7      0      +7.8       0          0      3,169 um2   ``release_1_2``
+97    nle         flat timing PASS  +31.8      0      +2.2       n/a        n/a    n/a         ``release_1_2``
+98    nle         ECO flat PASS     +5.8       0      +2.2       n/a        n/a    n/a         ``release_1_2``
+99    nle         drop PASS         n/a        n/a    n/a        n/a        n/a    n/a         ``top_column_b_drop``
+100   nle         hold groups       n/a        n/a    n/a        n/a        n/a    n/a         ``top_tree_skew``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -145,7 +155,13 @@ runs 84 and 85 the flat checks of the build of ``54a7474``, and run 86
 the drop check at column B's offsets on that build's ECO'd top. Runs 87
 to 89 are the first release run of release 1.2 (commit ``e16bfae``), which
 stopped at the slice ECO's record check, and run 90 the whole run of the
-top's ECO on the working build, which failed its levels check.
+top's ECO on the working build, which failed its levels check. Runs 91
+and 92 are the whole runs with ``--record`` of both ECOs on the working
+build of ``7a3d174``, and runs 93 to 98 the release run of release 1.2
+(commit ``de1099c``) with its flat checks. Run 99 is the drop check at
+column B's offsets on the top of release 1.2 before the ECO, and run 100
+the trial removal of the top's global-route hold buffers by group
+(``make hold-groups``).
 Runs 33 to 36 are the first release run of release 1.1 (commit ``1e2c369``), and
 run 37 is its flat timing check of the ECO'd top.
 Runs 60 to 64 are the overlap link check of the hand-off views: run 60 on

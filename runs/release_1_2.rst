@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release_1_2.rst : first release run of release 1.2, commit e16bfae
+.. release_1_2.rst : release runs of release 1.2, commits e16bfae and de1099c
 .. ============================================================================
 
 =====================================================
-Run record: first release run of release 1.2
+Run record: release runs of release 1.2
 =====================================================
 
 1 The run
@@ -15,7 +15,7 @@ SIGNOFF_FLAGS=--release`` from 07:10:55 to 08:32:34 UTC. make rebuilt both
 levels to GDS at the pinned thread counts, and the sign-off command passed
 the slice and the top. The slice's ECO was then rebuilt, and its run failed
 only the ``record`` check, which stopped the target before the top's ECO
-and the own checks. Release 1.2 is therefore not declared.
+and the own checks. Release 1.2 was therefore not declared on that commit.
 
 .. code-block:: text
 
@@ -74,10 +74,86 @@ on the working build (``runs/top_tree_skew.rst``, section 5), and CI
 (``.ci/run``) passed in a fresh clone of ``e16bfae`` with an empty
 environment in 544 s.
 
-3 What is left
-==============
+3 Records of the ECOs
+=====================
 
-Both ECOs must be recorded again by whole runs with ``--record``, the top's
-after the slice ECO's run stands in ``build/nle_slice_eco/signoff``, and
-the release run repeated on the commit that holds those rows. Until then
-release 1.1 stays the declared release.
+On a new machine, the working build (``/var/cache/nle-build``) of commit
+``7a3d174`` was built with ``make -j 2 LEVEL=nle eco`` from 11:36 to
+11:44 UTC, then judged by whole runs with ``--record``, one at a time.
+The slice ECO's first run failed ``gatesim``, ``size`` and ``equiv``,
+because the target had built the slice ECO's views but not its
+synthesized netlist (``make LEVEL=nle_slice eco`` builds it, and
+``make signoff`` calls that target); after it, the run from 11:59 to
+12:08 gave SIGNOFF PASS with the figures already in ``runs/signoff.csv``.
+The top ECO's run from 12:08 to 12:28, with the slice ECO's run in
+``build/nle_slice_eco/signoff``, gave SIGNOFF PASS (30 passed, record not
+compared) with 104.93 mW, +20.7 ps setup at SS, +7.8 ps hold at FF and
+3,169.4 um2 of cells; its rows are commit ``fb7f0a1``.
+
+A whole run of ``signoff/nle_slice.toml --release -j 4`` in a copy of the
+same files with a row of the project's own in ``signoff/pending`` gave
+SIGNOFF PASS (11:44 to 12:00), which showed that such rows do not stop a
+release run before the open items were written there.
+
+4 Release run of de1099c
+========================
+
+Commit ``de1099c`` was cloned afresh into an empty build folder
+(``/var/cache/nle-rel12b-build``) and judged by ``make signoff
+SIGNOFF_FLAGS=--release`` from 12:32:50 to 13:34:50 UTC (62.0 minutes,
+``rc=0``). All four sign-off runs passed with the release bars, each
+``record`` check included, and every own check passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS nle_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nle: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS nle_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS nle_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   flat timing: 12 passed, 0 failed      (before the ECO)
+   flat timing: 12 passed, 0 failed      (after the ECO)
+   links: 10 passed, 0 failed
+   own checks: all passed
+
+========================= ============ ============ ============== ============
+Figure                    nle_slice    nle          nle_slice_eco  nle_eco
+========================= ============ ============ ============== ============
+verdict                   PASS         PASS         PASS           PASS
+setup slack, SS           +44.6 ps     +39.9 ps     +13.2 ps       +20.7 ps
+hold slack, FF            +12.1 ps     +8.6 ps      +13.1 ps       +7.8 ps
+overlap output setup      n/a          +76.8 ps     n/a            +75.1 ps
+overlap output hold, FF   n/a          +32.7 ps     n/a            +33.6 ps
+slices' minimum period    n/a          +33.8 ps     n/a            +5.8 ps
+static IR drop            0.42%        1.11%        0.42%          1.13%
+power                     16.6 mW      96.9 mW      18.5 mW        104.9 mW
+placed cells              27,983       20,767       32,156         21,689
+cell area                 3,569.6 um2  2,932.1 um2  4,138.7 um2    3,169.4 um2
+========================= ============ ============ ============== ============
+
+The own checks gave the figures below.
+
+================================= ====================== ======================
+Check                             Before the ECO         After the ECO
+================================= ====================== ======================
+flat setup SS, hold SS            +31.8, +27.4 ps        +5.8, +21.9 ps
+flat hold TT, FF                  +13.0, +2.2 ps         +12.0, +2.2 ps
+clock balance SS, TT, FF          +0.7, +3.9, +5.6 ps    +1.4, +4.5, +6.1 ps
+links in a column, setup / hold   +359.4 / +49.8 ps      +314.0 / +51.1 ps
+links at the fold, setup / hold   +288.8 / +85.6 ps      +243.4 / +84.9 ps
+cells in all (check-targets)      132,699 (plan 132,600) n/a
+================================= ====================== ======================
+
+The sign-off figures equal those of the first release run and of the
+working build's whole runs. ``make release-pictures`` in the release run's
+clone drew the four pictures of the README byte for byte as committed.
+CI (``.ci/run``) passed in a fresh clone of ``de1099c`` with an empty
+HOME from 12:32:59 to 12:40:24 UTC (445 s), beside the release run.
+
+5 What was not run
+==================
+
+The drop at column B's offsets is not part of the release run; it was
+run on builds with the same layout inputs (``runs/top_column_b_drop.rst``,
+sections 7 and 8). The top ECO's replacement alone was not measured for
+area or power. The open items are in ``signoff/pending`` and
+``doc/release.rst``.

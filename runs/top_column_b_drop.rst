@@ -189,3 +189,28 @@ release 1.1's ECO'd top (1.247%), and the worst place went back from the
 slices to the snapshot memories at every offset, since the ECO'd slice now
 draws 18.5 mW in place of 19.4 mW in its sign-off. The top before the ECO
 was not run again for release 1.2.
+
+8 Release 1.2 before the ECO
+============================
+
+``make column-b-drop-top COLUMN_B_CORES=2`` was run from 12:47 to 13:29
+UTC on the top of the working build of commit ``7a3d174``
+(``/var/cache/nle-build``), whose layout inputs are those of release 1.2
+(commit ``de1099c``) and whose top gave the same sign-off figures as that
+release run. The self-test passed and every offset passes 1.5%, as the
+table below gives, with the worst place of each.
+
+============= ======== ======== =======================================
+Offset        VDD      VSS      Worst place
+============= ======== ======== =======================================
+column_a      1.047%   1.101%   snapshot error memory 1, VSS
+column_b      1.066%   1.057%   snapshot error memory 1, VDD
+shift_40_10   1.191%   0.928%   snapshot error memory 1, VDD
+shift_20_40   1.007%   1.155%   snapshot error memory 1, VSS
+shift_20_10   1.076%   1.055%   snapshot error memory 1, VDD
+shift_40_30   1.144%   1.052%   snapshot error memory 1, VDD
+============= ======== ======== =======================================
+
+The worst figure is 1.191% on VDD at ``shift_40_10``, 0.002 points under
+the ECO'd top of section 7, and the snapshot error memories hold the worst
+place at every offset before the ECO as after it.

@@ -203,3 +203,62 @@ links, worst setup and hold   +288.8,      +243.4,
 The hold buffers of the global-route repair (630 in this build, for the
 endpoints that section 4 names) were not cut, and no run took any group of
 them out to see which margin it holds.
+
+6 Hold buffers of the global-route repair
+=========================================
+
+``make LEVEL=nle hold-groups`` (``flow/nle/hold_groups.tcl``) was run on
+the top of the working build of commit ``7a3d174``, whose top equals
+release 1.2's (commit ``de1099c``). It takes the hold buffers of the
+global-route database that the tree stage's database does not hold (445,
+against 185 from the tree stage), groups each by the endpoint of the
+worst hold path through it, and then removes each group in a run of its
+own, routes the wires again and reads the group's endpoints. All figures
+are on the global route's parasitics, as the repair read them, hold at FF
+and setup at SS, worst over the group's endpoints; "tight" reads the
+overlap outputs at the budgets that the repair holds them to for the flat
+reading (16 ps tighter on hold, ``flow/nle/setup.tcl``). The repair's hold
+margin is 10 ps.
+
+========================================= ======= ========= ============ ============
+Group (endpoint)                          Buffers Endpoints Hold with    Hold without
+========================================= ======= ========= ============ ============
+lanes' output registers, from slice       158     97        +35.1 ps     +13.4 ps
+outputs (``g_lane[*].u_lane.out_data``)
+sample input registers, from input ports  58      51        +19.5 ps     +1.5 ps
+(``u_sample.input_data``)
+window registers (``u_window``)           47      38        +12.5 ps     +2.2 ps
+overlap outputs, tight budgets            78      78        -1.8 ps      -15.1 ps
+overlap outputs, constraints' budgets     78      78        +14.2 ps     +16.5 ps
+scan shift into a flop's SI pin           103     91        +18.9 ps     -2.3 ps
+a slice input pin                         1       1         +39.5 ps     +25.6 ps
+========================================= ======= ========= ============ ============
+
+What each group is for, from these figures:
+
+* Scan shift (103): without them a shift path misses hold at FF
+  (-2.3 ps); they hold sign-off's own hold.
+* Sample input and window registers (105): without them their endpoints
+  keep +1.5 and +2.2 ps, under the repair's 10 ps margin but above zero.
+  Which of their cells the margin needs, and which only the repair's
+  overshoot, was not read.
+* Overlap outputs (78): they hold the tightened hold budget of the flat
+  reading (-15.1 ps without them, -1.8 ps with them on this wire model;
+  the routed top reads +32.7 ps of output hold at sign-off and +2.2 ps in
+  the flat check). At the constraints' own budgets they change nothing.
+* Lanes' output registers (158): no margin needs them. Without them the
+  97 endpoints keep +13.4 ps, above the 10 ps margin; with them +35.1 ps.
+  The path read at FF goes from ``u_slice2/eq_data[16]`` (slice view,
+  138.5 ps after the slice's clock pin at 109.0 ps) through three
+  ``HB1xp67`` cells (38 ps) to a lane register clocked at 222.2 ps. The
+  repair started from 133 endpoints at worst 4.5 ps under its margin and
+  inserted 360 buffers; why it gave these paths three cells each was not
+  read further.
+
+The 158 buffers were not taken out in release 1.2: a top built without
+them would need the top's and the top ECO's whole sign-off runs, flat
+checks and records again, which did not fit the session that made the
+release. The item stands in ``signoff/pending`` (``top_hold_buffers``).
+Each group was removed whole. Runs that remove single buffers were not
+made, so a group whose endpoints miss the margin without it may still hold
+cells that no endpoint needs.
