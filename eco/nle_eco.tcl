@@ -92,14 +92,14 @@ run_hook before_clocked_repair
 set_dont_use $kit_slvt
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 overlap_output_budgets 1
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 overlap_output_budgets 0
 unset_dont_use $kit_slvt
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 overlap_output_budgets 1
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 set_dont_use $kit_slvt
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 overlap_output_budgets 0
 detailed_placement
 check_placement

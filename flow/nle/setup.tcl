@@ -111,14 +111,18 @@ proc overlap_output_budgets {tight} {
     set_output_delay {*}$reference -min [expr {$sdc_overlap_out_min - $hold_extra}] $ports
 }
 
+# Options of the hold repair that a hook may add for the layout tool in use
+# (tools/hooks); with none the repair takes its own defaults.
+set hold_repair_options {}
+
 # Setup at SS to the constraints' budgets, then setup and hold with the
 # overlap outputs held to the tightened ones.
 proc repair_clocked_timing {} {
-    global setup_margin hold_margin
+    global setup_margin hold_margin hold_repair_options
     repair_timing -setup -setup_margin $setup_margin
     overlap_output_budgets 1
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
     overlap_output_budgets 0
 }
 
