@@ -12,7 +12,7 @@ NLE releases
 1.1 Contents
 ------------
 
-Release 1.2 is commit ``de1099c``. It reworks the kit-update ECO of
+Release 1.2 is commit ``9e93036``. It reworks the kit-update ECO of
 both levels for power and area, changes neither the RTL nor the bench, and
 rebuilds the top with the register file's read path clocked from one
 branch of its tree.
@@ -29,6 +29,9 @@ branch of its tree.
   the logic's form in its setup repair, recovers SLVT on the routed top,
   and no longer needs the hook ``before_eco_repair``, which is gone
   (``runs/top_tree_skew.rst``).
+* The top's hold repairs, in its flow and its ECO, pad only the ends that
+  miss their margin, which takes 293 hold buffers of the global-route
+  repair out of the top (``runs/top_tree_skew.rst``, sections 6 and 7).
 * The link check pairs pins by name as well as by position, and shows the
   miss of release 1.0's south overlap outputs
   (``runs/links_release_1_0.rst``); ``make release-pictures`` draws the
@@ -40,9 +43,9 @@ branch of its tree.
 1.2 Build and judgement
 -----------------------
 
-The release was judged by one run from a fresh clone of ``de1099c`` with
+The release was judged by one run from a fresh clone of ``9e93036`` with
 an empty build folder, ``make signoff SIGNOFF_FLAGS=--release``, from
-12:32:50 to 13:34:50 UTC (62.0 minutes). All four sign-off runs gave
+14:50:49 to 16:06:36 UTC (75.8 minutes). All four sign-off runs gave
 SIGNOFF PASS with the release bars, their ``record`` checks included, and
 every own check passed: floorplan and stage checks, scan shift, four-state,
 power-up, assertion and bench-case runs, the flat timing of the top before
@@ -50,34 +53,35 @@ and after the ECO with the clock balance, the hand-off views and the link
 check. The verdicts and figures are in ``runs/release_1_2.rst``, and the
 README's tables give them.
 
-The rows of ``runs/signoff.csv`` that the release run compared came from
-whole runs with ``--record`` of the ECOs on a working build of the same
-layout inputs (commits ``7a3d174`` and ``fb7f0a1``). A first release run,
-of commit ``e16bfae``, stopped at the slice ECO's ``record`` check because
-the file still held release 1.1's ECO figures. CI (``.ci/run``) passed on
-``de1099c`` with an empty HOME in 445 s.
+The rows of ``runs/signoff.csv`` that the release run compared are
+release 1.1's for the slice and the top, and for the ECOs those of whole
+runs with ``--record`` on a working build of commit ``7a3d174`` (commits
+``7a3d174`` and ``fb7f0a1``). The slice's and the slice ECO's figures
+equal theirs; the top's and its ECO's lie within the 2% that the check
+allows (the top ECO's
+cell area 3,108.0 against 3,169.4 um2, 1.9% under). An earlier release
+run of ``de1099c``, before that change, passed as well, and a first one of
+``e16bfae`` stopped at the slice ECO's ``record`` check
+(``runs/release_1_2.rst``).
 
 1.3 Open items
 --------------
 
-``signoff/pending`` holds three rows of the project's own, which the
+``signoff/pending`` holds two rows of the project's own, which the
 sign-off command does not judge:
 
 * ``eco_repair_share``: the slice ECO's repair adds 1,074 cells against a
   third of release 1.1's repair (979), after the three attempts of
   ``runs/slice_eco_cost.rst``; the best figure, 929 at commit
   ``3035623``, left the top 8 cells over its own target.
-* ``top_hold_buffers``: 158 of the top's global-route hold buffers, on the
-  slice outputs into the lanes' output registers, are needed by no margin
-  (+13.4 ps without them) and were not taken out
-  (``runs/top_tree_skew.rst``, section 6).
 * ``top_lms_skew``: the LMS engine's paths into the coefficient store
   still see the launch clock later than the capture clock. The targets
   that it set for the top's ECO are met without fixing it.
 
-Thin margins: the flat hold at FF on the overlap outputs is +2.2 ps
-before and after the ECO, and the slice ECO's flow ends at +5.9 ps of
-setup after the buffer trials (sign-off +13.2 ps). The open items of
+Thin margins: the flat hold at FF is +3.5 ps before the ECO and +4.0 ps
+after it, and the slice ECO's flow ends at +5.9 ps of setup after the
+buffer trials (sign-off +13.2 ps), which the slices' minimum period check
+at the top's ECO repeats (+5.8 ps). The open items of
 release 1.1 below still apply. Its top ECO's SLVT share of 6.7% is 0.8%
 in this release.
 

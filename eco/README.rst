@@ -125,7 +125,9 @@ for all four instances, and replaces the top's own banned instances by the
 rules above. It then repairs timing as the slice's ECO does: first
 without SLVT, then with SLVT for the paths that are still late, and hold
 again without it, with the overlap outputs held to the budgets tightened
-for flat timing. Its setup repairs keep the logic's form and pins, because
+for flat timing, and, as in the top's flow, pads only the ends that miss
+the hold margin (``runs/top_tree_skew.rst``, section 7). Its setup repairs
+keep the logic's form and pins, because
 cones that they rebuilt cost more cells than the slack they bought. It then
 unroutes the changed nets, routes them again, and takes SLVT cells back to
 LVT where the routed slack allows, with the overlap outputs at their

@@ -114,6 +114,15 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 98    nle         ECO flat PASS     +5.8       0      +2.2       n/a        n/a    n/a         ``release_1_2``
 99    nle         drop PASS         n/a        n/a    n/a        n/a        n/a    n/a         ``top_column_b_drop``
 100   nle         hold groups       n/a        n/a    n/a        n/a        n/a    n/a         ``top_tree_skew``
+101   nle         hold groups       n/a        n/a    n/a        n/a        n/a    n/a         ``top_tree_skew``
+102   nle_slice   release PASS      +44.6      0      +12.1      0          0      3,570 um2   ``release_1_2``
+103   nle         release PASS      +34.0      0      +6.0       0          0      2,868 um2   ``release_1_2``
+104   nle_slice   ECO release PASS  +13.2      0      +13.1      0          0      4,139 um2   ``release_1_2``
+105   nle         ECO release PASS  +28.3      0      +8.6       0          0      3,108 um2   ``release_1_2``
+106   nle         flat timing PASS  +23.9      0      +3.5       n/a        n/a    n/a         ``release_1_2``
+107   nle         ECO flat PASS     +5.8       0      +4.0       n/a        n/a    n/a         ``release_1_2``
+108   nle         drop PASS         n/a        n/a    n/a        n/a        n/a    n/a         ``top_column_b_drop``
+109   nle         ECO drop PASS     n/a        n/a    n/a        n/a        n/a    n/a         ``top_column_b_drop``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -161,7 +170,10 @@ build of ``7a3d174``, and runs 93 to 98 the release run of release 1.2
 (commit ``de1099c``) with its flat checks. Run 99 is the drop check at
 column B's offsets on the top of release 1.2 before the ECO, and run 100
 the trial removal of the top's global-route hold buffers by group
-(``make hold-groups``).
+(``make hold-groups``). Run 101 is the same on the top whose hold repair
+pads only missed ends, runs 102 to 107 the release run of that top
+(commit ``9e93036``) with its flat checks, and runs 108 and 109 the drop
+check at column B's offsets on that top before and after the ECO.
 Runs 33 to 36 are the first release run of release 1.1 (commit ``1e2c369``), and
 run 37 is its flat timing check of the ECO'd top.
 Runs 60 to 64 are the overlap link check of the hand-off views: run 60 on

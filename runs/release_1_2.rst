@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release_1_2.rst : release runs of release 1.2, commits e16bfae and de1099c
+.. release_1_2.rst : release runs of release 1.2, commits e16bfae, de1099c and 9e93036
 .. ============================================================================
 
 =====================================================
@@ -98,6 +98,11 @@ release run before the open items were written there.
 4 Release run of de1099c
 ========================
 
+This run passed, and ``de1099c`` was declared in commit ``ba16956``. The
+top was then changed (section 5), so that release 1.2 is the commit of
+section 5.
+
+
 Commit ``de1099c`` was cloned afresh into an empty build folder
 (``/var/cache/nle-rel12b-build``) and judged by ``make signoff
 SIGNOFF_FLAGS=--release`` from 12:32:50 to 13:34:50 UTC (62.0 minutes,
@@ -149,11 +154,74 @@ clone drew the four pictures of the README byte for byte as committed.
 CI (``.ci/run``) passed in a fresh clone of ``de1099c`` with an empty
 HOME from 12:32:59 to 12:40:24 UTC (445 s), beside the release run.
 
-5 What was not run
+5 Release run of 9e93036
+========================
+
+Commit ``9e93036`` has the top's hold repairs, in its flow and its ECO,
+pad only the ends that miss their margin (``runs/top_tree_skew.rst``,
+section 7). The slice and its ECO are unchanged. It was cloned afresh into
+an empty build folder (``/var/cache/nle-rel12c-build``) and judged by
+``make signoff SIGNOFF_FLAGS=--release`` from 14:50:49 to 16:06:36 UTC
+(75.8 minutes, ``rc=0``), beside the drop check at column B's offsets on a
+working build (2 cores). All four sign-off runs passed with the release
+bars, each ``record`` check included, and every own check passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS nle_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nle: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS nle_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS nle_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   flat timing: 12 passed, 0 failed      (before the ECO)
+   flat timing: 12 passed, 0 failed      (after the ECO)
+   links: 10 passed, 0 failed
+   own checks: all passed
+
+========================= ============ ============ ============== ============
+Figure                    nle_slice    nle          nle_slice_eco  nle_eco
+========================= ============ ============ ============== ============
+verdict                   PASS         PASS         PASS           PASS
+setup slack, SS           +44.6 ps     +34.0 ps     +13.2 ps       +28.3 ps
+hold slack, FF            +12.1 ps     +6.0 ps      +13.1 ps       +8.6 ps
+overlap output setup      n/a          +78.2 ps     n/a            +78.6 ps
+overlap output hold, FF   n/a          +32.4 ps     n/a            +33.8 ps
+slices' minimum period    n/a          +33.8 ps     n/a            +5.8 ps
+static IR drop            0.42%        1.11%        0.42%          1.13%
+power                     16.6 mW      96.7 mW      18.5 mW        104.7 mW
+placed cells              27,983       20,443       32,156         21,383
+cell area                 3,569.6 um2  2,868.5 um2  4,138.7 um2    3,108.0 um2
+========================= ============ ============ ============== ============
+
+The own checks gave the figures below.
+
+================================= ====================== ======================
+Check                             Before the ECO         After the ECO
+================================= ====================== ======================
+flat setup SS, hold SS            +23.9, +15.6 ps        +5.8, +20.7 ps
+flat hold TT, FF                  +11.2, +3.5 ps         +14.7, +4.0 ps
+clock balance SS, TT, FF          -2.4, +1.3, +3.2 ps    -1.9, +1.8, +3.7 ps
+links in a column, setup / hold   +351.2 / +52.8 ps      +303.8 / +51.9 ps
+links at the fold, setup / hold   +280.6 / +78.8 ps      +233.2 / +77.9 ps
+cells in all (check-targets)      132,375 (plan 132,600) n/a
+================================= ====================== ======================
+
+The ``record`` checks compared the top with release 1.1's rows and its
+ECO with those of the top before this change (commit ``fb7f0a1``); the
+top ECO's cell area,
+3,108.0 um2 against 3,169.4 um2, is 1.9% under, inside the check's 2%.
+``make release-pictures`` in the release run's clone drew the README's
+pictures; the top's changed and the slice's three are byte for byte as
+before.
+
+6 What was not run
 ==================
 
+CI (``.ci/run``) was run on the commit that declares the release, not on
+``9e93036`` itself; the commits between them change records, documents,
+pictures and ``tools/README.rst`` only. Its result is in section 7.
+
 The drop at column B's offsets is not part of the release run; it was
-run on builds with the same layout inputs (``runs/top_column_b_drop.rst``,
-sections 7 and 8). The top ECO's replacement alone was not measured for
+run on a working build with the layout inputs of ``9e93036``
+(``runs/top_column_b_drop.rst``, section 9). The top ECO's replacement alone was not measured for
 area or power. The open items are in ``signoff/pending`` and
 ``doc/release.rst``.

@@ -214,3 +214,29 @@ shift_40_30   1.144%   1.052%   snapshot error memory 1, VDD
 The worst figure is 1.191% on VDD at ``shift_40_10``, 0.002 points under
 the ECO'd top of section 7, and the snapshot error memories hold the worst
 place at every offset before the ECO as after it.
+
+9 Release 1.2
+=============
+
+``make column-b-drop COLUMN_B_CORES=2`` was run from 14:51 to 16:33 UTC
+on the working build of the layout inputs of release 1.2 (commit
+``9e93036``: the top whose hold repair pads only missed ends), beside the
+release run, on the top before the ECO and then on the ECO'd top. The
+self-test passed and every offset passes 1.5% on both, as the table below
+gives. The worst place is one of the two snapshot error memories at
+every offset.
+
+============= ================= =================
+Offset        Before the ECO    After the ECO
+              VDD, VSS          VDD, VSS
+============= ================= =================
+column_a      1.046%, 1.100%    1.049%, 1.103%
+column_b      1.066%, 1.057%    1.069%, 1.059%
+shift_40_10   1.191%, 0.928%    1.193%, 0.930%
+shift_20_40   1.007%, 1.154%    1.009%, 1.157%
+shift_20_10   1.076%, 1.055%    1.078%, 1.058%
+shift_40_30   1.144%, 1.051%    1.146%, 1.054%
+============= ================= =================
+
+The worst figure is 1.191% before the ECO and 1.193% after it, both on VDD
+at ``shift_40_10``, as on the tops of sections 7 and 8.

@@ -255,10 +255,64 @@ What each group is for, from these figures:
   inserted 360 buffers; why it gave these paths three cells each was not
   read further.
 
-The 158 buffers were not taken out in release 1.2: a top built without
-them would need the top's and the top ECO's whole sign-off runs, flat
-checks and records again, which did not fit the session that made the
-release. The item stands in ``signoff/pending`` (``top_hold_buffers``).
-Each group was removed whole. Runs that remove single buffers were not
+Section 7 reads the cause and takes them out. Each group was removed
+whole. Runs that remove single buffers were not
 made, so a group whose endpoints miss the margin without it may still hold
 cells that no endpoint needs.
+
+7 Hold repair of the ends that miss
+===================================
+
+A test on the same global-route database removed all 445 buffers of the
+stage and ran the hold repair again with the tightened overlap budgets, as
+the flow does. The layout tool's repair inserted 440 buffers, and the path
+from ``u_slice2/eq_data[16]`` again took three ``HB1xp67`` cells although
+it stood at +13.4 ps against the 10 ps margin. The repair keeps slack in
+hand at ends that already meet its margin unless it is told to pad only
+the ends that miss. With that option (``-hold_missed_only``) the same test
+inserted 151 buffers, left the path at +13.4 ps, and ended with the same
+worst hold (+10.0 ps) and setup (+18.3 ps) on the global routes.
+
+The option is set in the hook ``before_clocked_repair``
+(``tools/hooks``), which the top's flow and the top's ECO run; their hold
+repairs read it through ``hold_repair_options`` of ``flow/nle/setup.tcl``
+(commits ``971704c`` and ``503a646``). The slice's flow and ECO do not
+take it. ``make -j 2 LEVEL=nle eco`` on a copy of the working build gave
+the figures below, from the flow's final reports and the own flat checks
+(4 threads for the top).
+
+================================== ============= =============
+Figure                             Before        With option
+================================== ============= =============
+top's cells, final                 20,767        20,443
+hold buffers, tree stage           185           183
+hold buffers, global route         445           152
+flow's final setup SS / hold FF    +31.8/+9.1 ps +23.9/+5.3 ps
+flat setup SS / hold FF            +31.8/+2.2 ps +23.9/+3.5 ps
+clock balance SS, TT, FF           +0.7, +3.9,   -2.4, +1.3,
+                                   +5.6 ps       +3.2 ps
+top ECO's cells                    21,689        21,383
+top ECO's SLVT share               0.8%          0.8%
+ECO flow's final setup / hold      +12.0/+8.0 ps +15.4/+8.5 ps
+ECO flat setup SS / hold FF        +5.8/+2.2 ps  +5.8/+4.0 ps
+================================== ============= =============
+
+``make LEVEL=nle hold-groups`` on that build gives four groups, each of
+which a margin needs:
+
+=============================== ======= ========= ============ ============
+Group (endpoint)                Buffers Endpoints Hold with    Hold without
+=============================== ======= ========= ============ ============
+sample input registers          12      12        +13.5 ps     -1.2 ps
+window registers                22      22        +12.8 ps     +2.5 ps
+overlap outputs, tight budgets  78      78        -2.2 ps      -15.1 ps
+scan shift into SI              40      40        +10.9 ps     -4.4 ps
+=============================== ======= ========= ============ ============
+
+The lanes' output registers take no buffer. The sample input and scan
+shift groups hold sign-off's own hold (they miss without them), the window
+registers the repair's 10 ps margin, and the overlap outputs the tightened
+budget of the flat reading. The flat hold at FF rose from +2.2 to +3.5 ps
+before the ECO and to +4.0 ps after it; why it rose was not read. The
+sign-off runs of this top
+are in ``runs/release_1_2.rst``.
