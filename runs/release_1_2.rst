@@ -225,3 +225,10 @@ run on a working build with the layout inputs of ``9e93036``
 (``runs/top_column_b_drop.rst``, section 9). The top ECO's replacement alone was not measured for
 area or power. The open items are in ``signoff/pending`` and
 ``doc/release.rst``.
+
+7 CI on the declaring commit
+============================
+
+``.ci/run`` in a fresh clone of commit ``dc8c130``, which declares the
+release, with an empty HOME, ran from 16:33:52 to 16:41:41 UTC (469 s)
+and ended ``ci: 7 passed, 0 failed``.
