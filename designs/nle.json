@@ -14,6 +14,7 @@
     "rtl/nle_reset_sync.sv",
     "rtl/nle_resets.sv",
     "rtl/nle_cfg_handler.sv",
+    "rtl/nle_revision.sv",
     "rtl/nle_regfile.sv",
     "rtl/nle_config.sv",
     "rtl/nle_sram_64x256.sv",

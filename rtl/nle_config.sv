@@ -45,6 +45,7 @@ module nle_config (
   logic [31:0] access_write_data;
   logic        access_acknowledge;
   logic [31:0] access_read_data;
+  logic [7:0]  revision;
 
   nle_cfg_handler u_handler (
     .cfg_clk            (cfg_clk),
@@ -65,10 +66,15 @@ module nle_config (
     .access_read_data   (access_read_data)
   );
 
+  nle_revision u_revision (
+    .revision (revision)
+  );
+
   nle_regfile u_regfile (
     .clk                  (clk),
     .core_rst             (core_rst),
     .config_rst           (config_rst),
+    .revision             (revision),
     .access_request       (access_request),
     .access_address       (access_address),
     .access_write         (access_write),

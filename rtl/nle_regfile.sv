@@ -6,6 +6,7 @@ module nle_regfile (
   input  logic        clk,
   input  logic        core_rst,
   input  logic        config_rst,
+  input  logic [7:0]  revision,
 
   input  logic        access_request,
   input  logic [7:0]  access_address,
@@ -48,7 +49,7 @@ module nle_regfile (
   localparam logic [7:0]  ADDRESS_STATUS    = 8'h05;
   localparam logic [7:0]  ADDRESS_SNAPSHOTS = 8'h06;
   localparam logic [4:0]  ADDRESS_COEF_BASE = 5'b00010;
-  localparam logic [31:0] BLOCK_ID          = 32'h4E4C_4501;
+  localparam logic [23:0] BLOCK_ID          = 24'h4E4C45;
 
   // --------------------------------------------------------------------------
   // Access handshake
@@ -213,7 +214,7 @@ module nle_regfile (
   always_comb begin
     read_value = 32'd0;
     case (access_address)
-      ADDRESS_ID:        read_value = BLOCK_ID;
+      ADDRESS_ID:        read_value = {BLOCK_ID, revision};
       ADDRESS_CTRL:      read_value[5:0] = {ctl_align_n, ctl_align_s, ctl_lms_en, ctl_corr_en};
       ADDRESS_DELAY:     read_value[7:0] = ctl_delay;
       ADDRESS_ERRSCALE:  read_value[3:0] = ctl_err_scale;
