@@ -71,6 +71,23 @@ read_rtl -top $top {*}$includes {*}$box_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # ----------------------------------------------------------------------------
+# Revision tie cells
+# ----------------------------------------------------------------------------
+
+# The eight tie cells of the ID register's revision byte and their nets stay
+# as written, unbuffered and unshared, so that a metal change can set any
+# revision. The top must hold all eight.
+if {$top eq "nle"} {
+    set revision_cells [get_cells u_config.u_revision.g_bit*]
+    set revision_nets  [get_nets u_config.revision*]
+    if {[llength $revision_cells] != 8 || [llength $revision_nets] != 8} {
+        error "revision byte: [llength $revision_cells] tie cells and [llength $revision_nets] nets, 8 expected"
+    }
+    set_dont_touch $revision_cells
+    set_dont_touch $revision_nets
+}
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
