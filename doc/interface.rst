@@ -50,7 +50,8 @@ A sample word holds XI, XQ, YI and YQ of 8 bits each and a soft symbol XI,
 XQ, YI and YQ of 4 bits each, from the least significant bits up. Position
 *k* of a bus occupies bits [32k+31:32k] of a sample bus and [16k+15:16k] of a
 soft-symbol bus. An overlap bus holds three soft symbols, the lowest position
-in bits [15:0].
+in bits [15:0]. In revision 2 no component of ``eq_out_data`` is -128
+(specification, section 13.1).
 
 The scan chains are numbered as follows. Chains 0 to 15 belong to the slices
 (slice *k* has chains 4k to 4k+3), chains 16 to 20 to the top's ``clk``
@@ -126,7 +127,8 @@ ignore writes.
 ======= ============= ====== ========= ========== =====================================
 Address Name          Bits   Access    Reset      Function
 ======= ============= ====== ========= ========== =====================================
-0x00    ``ID``        31:0   RO        0x4E4C4501 block identifier
+0x00    ``ID``        31:8   RO        0x4E4C45   block identifier
+\                     7:0    RO        revision   revision of the function, tied
 0x01    ``CTRL``      0      RW        0          ``CORR_EN``, apply the correction
 \                     1      RW        0          ``LMS_EN``, capture snapshots and adapt
 \                     3:2    RW        1          ``ALIGN_S``, south neighbor alignment
@@ -150,6 +152,17 @@ to 0x17                                           0x10 + 2g + P for group g and
                                                   with I in bits 15:0 and Q in
                                                   bits 31:16
 ======= ============= ====== ========= ========== =====================================
+
+The revision byte of ``ID`` is tied, so it holds its value through every
+reset. The value that ``ID`` reads in each revision is given in the table
+below.
+
+======== ==============
+Revision ``ID``
+======== ==============
+1        ``0x4E4C4501``
+2        ``0x4E4C4502``
+======== ==============
 
 ``CTRL``, ``DELAY``, ``ERRSCALE`` and ``LMS`` take their reset values at a
 configuration reset and keep them through a core reset. ``STATUS``,
@@ -235,4 +248,5 @@ edge *k* + 7, combined with the sample taken at edge *k* - ``ctl_delay``.
 ``eq_valid`` and ``err_valid`` equal ``win_valid`` of edge *k*. A write on
 the coefficient bus at edge *k* is used by every window taken from edge
 *k* + 1 on, and by none taken before edge *k* - 6. The ``ctl_*`` inputs are
-static during traffic.
+static during traffic. In revision 2 ``eq_data`` carries z clipped to -127
+to +127, while ``err_data`` is still formed from z before the clip.

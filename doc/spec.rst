@@ -738,3 +738,56 @@ the block more than 400 ps after the mean clock arrival at SS, so that a
 link between two blocks missed the neighbor's input budget of 350 ps
 (section 9.5). The ports, the latency and the cycle in which each overlap
 word leaves are unchanged. The slice's RTL is the same in both releases.
+
+13 Revisions
+============
+
+The revision of the function is read in bits 7:0 of ``ID``. Each of these
+bits is driven by a tie cell of the kit (``TIEHIx1`` for 1, ``TIELOx1`` for
+0) in ``u_config.u_revision``, chosen by the parameter ``REVISION`` of
+``nle_revision``. Synthesis keeps the eight cells and their nets
+``u_config.revision[0]`` to ``[7]`` as written, each net feeding only the
+read logic of its ``ID`` bit. A later revision can then be set by metal
+alone, by connecting a read input to a tie cell of the other level. The
+revisions are listed in the table below.
+
+======== ============== ===================================================
+Revision ``ID``         Change
+======== ============== ===================================================
+1        ``0x4E4C4501`` the function of sections 3 to 7
+2        ``0x4E4C4502`` every component of the output clipped to -127
+======== ============== ===================================================
+
+13.1 Revision 2
+---------------
+
+The second-pass decoder takes its input in a symmetric format, which has no
+-128. In revision 2 every 8-bit component of ``eq_data``, and thus of
+``eq_out_data``, is clipped to the range -127 to +127, so that a component
+of z that is -128 leaves the slice as -127. This holds with ``CTRL.CORR_EN``
+set or clear, so that a sample of -128 with the correction off also leaves
+as -127.
+
+The error keeps its definition of section 4.2, on z before the clip, so
+the snapshots, the error memories and the LMS engine see no change. The
+clip therefore sits only on the D side of the stage 11 ``eq_data``
+register, between ``corrected`` and the register, and not on the error
+path, which is the slice's longest. It adds a detect of -128 and an OR into
+bit 0 per component.
+
+Revision 2 is made as a metal-only ECO of the kit-updated slice and top, so
+the RTL and the testbench of revision 1 stay as they are. The changes of
+the RTL and of the testbench are patches in ``eco/revision_2``, which
+``make revision-2`` applies to copies in ``build/revision_2``, with file
+lists of both levels that name the copies. The patched testbench expects
+``0x4E4C4502`` and the clipped output, forms the snapshot error from the
+sample before the clip, and adds the run ``test=revision``. That run must
+reach each of the following at least once, and fails otherwise:
+
+* a difference x - D below -128 with the correction on, which leaves as -127
+* a sample of -128 with the correction off, which leaves as -127
+* +127 and -127 leaving unchanged
+* a snapshot whose sample was clipped, with ``ERRSCALE`` 15 and soft symbols
+  of -8 - 8j, so that the error formed from -128 (-8) differs from one formed
+  from the clipped -127 (-7) and the coefficients read after the engine's
+  buffer tell the two apart
