@@ -268,12 +268,14 @@ define ci_step
 	@grep -h '^SIGNOFF' $(CI_RESULTS)/$(1).log | sed 's/^/ci: $(1): /' || true
 endef
 
-CI_STEPS := signoff_slice signoff_top flow_slice early_slice checks_slice flow_top early_top
+CI_STEPS := signoff_slice signoff_top flow_slice early_slice checks_slice flow_top early_top \
+            revision_2 signoff_slice_meco signoff_top_meco revision_2_cases
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 # The benches run beside the flows. The top's flow waits for the slice's,
-# whose placed abstract it reads, and make stops at the first failure.
+# whose placed abstract it reads, revision 2's benches wait for its patched
+# copies, and make stops at the first failure.
 ci:
 	@$(MAKE) --no-print-directory -j 3 $(addprefix ci-,$(CI_STEPS))
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -284,6 +286,21 @@ ci-signoff_slice:
 ci-signoff_top:
 	$(call ci_step,signoff_top,$(SIGNOFF) run signoff/nle.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_RESULTS)/signoff_top)
 
+# Revision 2's patched copies, the updated kit whose corners its
+# configurations read, and the cell models. The models are made here alone,
+# because two steps that wrote them at once would read each other's half.
+ci-revision_2:
+	$(call ci_step,revision_2,$(MAKE) --no-print-directory revision-2 kit-update $(CELL_MODELS))
+
+ci-signoff_slice_meco: ci-revision_2
+	$(call ci_step,signoff_slice_meco,$(SIGNOFF) run signoff/nle_slice_meco.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_RESULTS)/signoff_slice_meco)
+
+ci-signoff_top_meco: ci-revision_2
+	$(call ci_step,signoff_top_meco,$(SIGNOFF) run signoff/nle_meco.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_RESULTS)/signoff_top_meco)
+
+ci-revision_2_cases: ci-revision_2
+	$(call ci_step,revision_2_cases,$(MAKE) --no-print-directory check-revision-2-cases)
+
 # Synthesis, floorplan, scan and placement of the slice, its floorplan
 # checks and the equivalence of its placed netlist with the RTL
 ci-flow_slice:
@@ -292,7 +309,7 @@ ci-flow_slice:
 ci-early_slice: ci-flow_slice
 	$(call ci_step,early_slice,$(SIGNOFF) run signoff/nle_slice.toml --early $(BUILD_ROOT)/nle_slice/place/nle_slice.def -j $(CI_CORES) --out $(CI_RESULTS)/early_slice)
 
-ci-checks_slice: ci-flow_slice
+ci-checks_slice: ci-flow_slice ci-revision_2
 	$(call ci_step,checks_slice,$(MAKE) --no-print-directory LEVEL=nle_slice checks)
 
 ci-flow_top: ci-flow_slice
