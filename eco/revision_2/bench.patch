@@ -290,3 +290,13 @@
        default:        fail({"unknown test ", test_name});
      endcase
    endtask
+@@ -2243,6 +2291,9 @@
+     power_up();
+     run_test();
+     wait_edges(20);
++    if (model.undecided_buffers != 0)
++      $display("%0d buffers undecided by the output clip, their coefficients taken as read",
++               model.undecided_buffers);
+     if (errors == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL %0d errors", errors);
+     $finish;
