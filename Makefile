@@ -268,8 +268,8 @@ define ci_step
 	@grep -h '^SIGNOFF' $(CI_RESULTS)/$(1).log | sed 's/^/ci: $(1): /' || true
 endef
 
-CI_STEPS := signoff_slice signoff_top flow_slice early_slice checks_slice flow_top early_top \
-            revision_2 signoff_slice_meco signoff_top_meco revision_2_cases
+CI_STEPS := signoff_slice signoff_top flow_slice revision_2 early_slice checks_slice flow_top early_top \
+            signoff_slice_meco signoff_top_meco revision_2_cases
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
