@@ -170,90 +170,141 @@ caught at the top and 30 of 30 and 18 of 20 at the slice, the three mutants
 above survive, and the bench covers every line and branch of the RTL at both
 levels (545 lines and 166 branches at the top, 126 and 23 at the slice).
 
+1.2 Revision 2
+--------------
+
+Revision 2 is tested by the bench above with ``eco/revision_2/bench.patch``
+applied, on the RTL with ``eco/revision_2/rtl.patch`` (specification,
+section 13.1). ``make revision-2`` writes both copies to
+``build/revision_2``, and ``designs/nle_slice_meco.json`` and
+``designs/nle_meco.json`` name them, with every run of the table above and
+one more, ``+test=revision``. The bench of revision 1 stays as it is and
+still passes on revision 1.
+
+The patch changes only what depends on the revision: the ``ID`` value, the
+model's output, whose lowest component is -127, and the model self-test that
+expected -128 at the output. The model keeps the sample before the clip and
+forms every snapshot error from it. A snapshot is taken from the output, so
+a component that reads -127 there came from -128 or -127. With the
+correction off the input sample tells which. With the correction on while
+the engine adapts, the coefficients in use are not known exactly, so the
+model forms both errors, and where their steps differ the buffer is
+undecided and its coefficients are taken as read. Each run prints the count
+of undecided buffers, and the run ``+test=revision`` fails on any. Of the
+twelve runs on the patches of commit ``5ccd8fe``, only ``+test=errscale``
+had one.
+
+The run ``+test=revision`` reads ``ID``, drives extreme samples through the
+widest products with the correction on and then off, and captures a buffer
+of clipped samples with the correction off. It counts each case of the
+specification, section 13.1, and fails on a case that it never reached.
+
+The figures of CI on commit ``04d8f58`` (``build/ci``, run from an empty
+build folder) are given in the table below, beside those of revision 1 from
+the same run. The three surviving mutants are those of section 1.1.
+
+============== ============== ============== ============== ==============
+Level          Lines          Branches       Mutants, all   Control
+============== ============== ============== ============== ==============
+slice          126 of 126     23 of 23       30 of 30       18 of 20
+slice, rev. 2  127 of 127     25 of 25       30 of 30       18 of 20
+top            545 of 545     166 of 166     30 of 30       19 of 20
+top, rev. 2    546 of 546     168 of 168     30 of 30       19 of 20
+============== ============== ============== ============== ==============
+
+No mutant of that draw falls on the clip itself, which
+``check-revision-2-cases`` covers instead (section 2).
+
 2 Own checks
 ============
 
 The checks below cover what the sign-off command does not measure. Each is
-a make target of ``tests/checks.mk``, ``tests/flat.mk`` or ``eco/eco.mk``
-and has a self-test that must fail on a spoiled input.
+a make target of ``tests/checks.mk``, ``tests/flat.mk``, ``eco/eco.mk`` or
+``eco/revision.mk`` and has a self-test that must fail on a spoiled input.
 
-========================= ======================================================
-Target                    Check
-========================= ======================================================
-``check-scan``            Traces every chain of a stitched netlist and shifts a
-                          pattern through it at 10 ns with the kit's cell
-                          models. Each chain must return the pattern after
-                          exactly its traced length, with its polarity.
-``check-four-state``      Starts every register unknown, asserts both resets
-                          for 20 ns and checks that ``eq_out_valid``,
-                          ``ovl_n_out_valid``, ``ovl_s_out_valid``,
-                          ``cfg_req_ready`` and ``cfg_rsp_valid`` are known from
-                          the third edge after the reset is asserted, with and
-                          without traffic.
-``check-assertions``      Runs every bench run with the checkers of section 1.1
-                          bound into the design, then one run of each
-                          ``tests/cases/assertion_*.patch`` on a copy of the
-                          RTL. The runs of the design must pass, and each
-                          patched run must fail with the message of the
-                          assertion that its header names.
-``check-targets``         SLVT share of cells, cells per level against the
-                          planned sizes of the specification and the slice's
-                          starting utilization.
-``check-flat-timing``     Times the top with the four slices flat, in both
-                          modes at SS, TT and FF, beside the same run with the
-                          slices' timing views. Setup and hold must not be
-                          negative. Writes the clock arrival table by register
-                          group and fails where the slices' and the top's mean
-                          arrivals differ by more than 10 ps.
-``check-flat-timing-eco`` The same on the ECO'd slices in the ECO'd top, with
-                          the updated kit's Liberty and extraction rules.
-``eco-banned``            No banned cell in the ECO'd netlists and DEF.
-``check-floorplan``       Outline, notch share, channels between slices, pin
-                          sides, macro orientation, keep-outs, routing layers,
-                          scan chains and window register copies, and at the
-                          top that every south overlap pin faces its north
-                          partner at the same x and layer (review S5).
-``check-power-up``        A four-state run of the RTL from power-up with the
-                          memories' contents unknown, the LMS on at
-                          ``DECIMATION`` 1 and both streams started at once, in
-                          three runs. No coefficient may become unknown, and
-                          the coefficients must be bit-exact against the model
-                          once the delay line has been written through (review
-                          R5). Fails on ``tests/cases/power_up_*.patch``.
-``check-bench-cases``     Each ``tests/cases/bench_*.patch`` is a deliberate
-                          bug that the bench run named in its header must
-                          catch, while the same run passes on the design.
-``check-banned-cells``    Derives the banned cells from the installed kit by
-                          the specification's rules (function, input count,
-                          drive, area, threshold voltage) and fails where that
-                          set differs from the specification's list or from
-                          the update script's (review S3). Fails on the lists
-                          ``tests/cases/banned_cells_*`` with one cell taken
-                          out.
-``check-links``           Times the overlap links between two blocks that
-                          stand as specification section 9.5 says, in both
-                          directions and for both link kinds (in a column and
-                          at the fold), from the hand-off views of the top
-                          before and after the ECO: setup at SS and hold at FF
-                          on every data bit and valid, with the arrangement's
-                          link wire. Fails on a negative slack or a pin
-                          without its partner. With ``LINK_PAIRING=name`` it
-                          pairs the pins by name and runs each column wire
-                          along the channel by the pins' offset, which times
-                          the views of a layout whose pins do not face. Its
-                          self-tests fail on resistive wires and, by name, on
-                          a view whose south overlap pins stand 300 um east
-                          of their partners
-                          (``tests/cases/link_check_apart.awk``, review S5).
-``column-b-drop``         Writes the bump feed points at column B's offset and
-                          four other shifts of the array, and runs the sign-off
-                          command's drop check alone on each (review C3), on
-                          the top before the ECO with its sign-off
-                          configuration and on the ECO'd top with the ECO's.
-                          ``column-b-drop-top`` and ``column-b-drop-eco`` run
-                          one top each. Its self-test must give the committed
-                          feed points at the chip's origins and must stop on
-                          ``tests/cases/feed_points_no_m9.def``. Not part of
-                          ``make signoff``, since it takes about 70 minutes
-                          for each top.
-========================= ======================================================
+============================ ======================================================
+Target                       Check
+============================ ======================================================
+``check-scan``               Traces every chain of a stitched netlist and shifts a
+                             pattern through it at 10 ns with the kit's cell
+                             models. Each chain must return the pattern after
+                             exactly its traced length, with its polarity.
+``check-four-state``         Starts every register unknown, asserts both resets
+                             for 20 ns and checks that ``eq_out_valid``,
+                             ``ovl_n_out_valid``, ``ovl_s_out_valid``,
+                             ``cfg_req_ready`` and ``cfg_rsp_valid`` are known from
+                             the third edge after the reset is asserted, with and
+                             without traffic.
+``check-assertions``         Runs every bench run with the checkers of section 1.1
+                             bound into the design, then one run of each
+                             ``tests/cases/assertion_*.patch`` on a copy of the
+                             RTL. The runs of the design must pass, and each
+                             patched run must fail with the message of the
+                             assertion that its header names.
+``check-targets``            SLVT share of cells, cells per level against the
+                             planned sizes of the specification and the slice's
+                             starting utilization.
+``check-flat-timing``        Times the top with the four slices flat, in both
+                             modes at SS, TT and FF, beside the same run with the
+                             slices' timing views. Setup and hold must not be
+                             negative. Writes the clock arrival table by register
+                             group and fails where the slices' and the top's mean
+                             arrivals differ by more than 10 ps.
+``check-flat-timing-eco``    The same on the ECO'd slices in the ECO'd top, with
+                             the updated kit's Liberty and extraction rules.
+``eco-banned``               No banned cell in the ECO'd netlists and DEF.
+``check-floorplan``          Outline, notch share, channels between slices, pin
+                             sides, macro orientation, keep-outs, routing layers,
+                             scan chains and window register copies, and at the
+                             top that every south overlap pin faces its north
+                             partner at the same x and layer (review S5).
+``check-power-up``           A four-state run of the RTL from power-up with the
+                             memories' contents unknown, the LMS on at
+                             ``DECIMATION`` 1 and both streams started at once, in
+                             three runs. No coefficient may become unknown, and
+                             the coefficients must be bit-exact against the model
+                             once the delay line has been written through (review
+                             R5). Fails on ``tests/cases/power_up_*.patch``.
+``check-bench-cases``        Each ``tests/cases/bench_*.patch`` is a deliberate
+                             bug that the bench run named in its header must
+                             catch, while the same run passes on the design.
+``check-revision-2-cases``   Each ``tests/cases/revision_2_*.patch`` is a wrong
+                             revision 2 in a copy of the patched RTL (the clip
+                             only with the correction on, the error formed from
+                             the clipped sample), which the patched bench's run
+                             ``+test=revision`` must catch while it passes on
+                             revision 2.
+``check-banned-cells``       Derives the banned cells from the installed kit by
+                             the specification's rules (function, input count,
+                             drive, area, threshold voltage) and fails where that
+                             set differs from the specification's list or from
+                             the update script's (review S3). Fails on the lists
+                             ``tests/cases/banned_cells_*`` with one cell taken
+                             out.
+``check-links``              Times the overlap links between two blocks that
+                             stand as specification section 9.5 says, in both
+                             directions and for both link kinds (in a column and
+                             at the fold), from the hand-off views of the top
+                             before and after the ECO: setup at SS and hold at FF
+                             on every data bit and valid, with the arrangement's
+                             link wire. Fails on a negative slack or a pin
+                             without its partner. With ``LINK_PAIRING=name`` it
+                             pairs the pins by name and runs each column wire
+                             along the channel by the pins' offset, which times
+                             the views of a layout whose pins do not face. Its
+                             self-tests fail on resistive wires and, by name, on
+                             a view whose south overlap pins stand 300 um east
+                             of their partners
+                             (``tests/cases/link_check_apart.awk``, review S5).
+``column-b-drop``            Writes the bump feed points at column B's offset and
+                             four other shifts of the array, and runs the sign-off
+                             command's drop check alone on each (review C3), on
+                             the top before the ECO with its sign-off
+                             configuration and on the ECO'd top with the ECO's.
+                             ``column-b-drop-top`` and ``column-b-drop-eco`` run
+                             one top each. Its self-test must give the committed
+                             feed points at the chip's origins and must stop on
+                             ``tests/cases/feed_points_no_m9.def``. Not part of
+                             ``make signoff``, since it takes about 70 minutes
+                             for each top.
+============================ ======================================================
