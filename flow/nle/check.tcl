@@ -325,6 +325,27 @@ proc report_figures {} {
     puts [format "figure  top_row_utilization_pct    %.1f" [expr {100.0 * $cell_area / $row_area}]]
 }
 
+# Eight tie cells of the ID register's revision byte, each on a net of its
+# own, so that metal alone can set any revision
+proc check_revision_ties {} {
+    set ties {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match u_config.u_revision.* [plain_name $inst]]} { lappend ties $inst }
+    }
+    set nets {}
+    foreach inst $ties {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                if {[llength [$net getITerms]] > 1} { lappend nets [$net getName] }
+            }
+        }
+    }
+    set nets [lsort -unique $nets]
+    check "revision ties" [expr {[llength $ties] == 8 && [llength $nets] == 8}] \
+        "[llength $ties] tie cells driving [llength $nets] loaded nets of their own, 8 expected"
+}
+
 # ----------------------------------------------------------------------------
 # Checks of the design as built
 # ----------------------------------------------------------------------------
@@ -339,6 +360,7 @@ proc run_checks {stage layers} {
     check_pin_groups
     check_overlap_facing
     check_top_layers $layers
+    check_revision_ties
     if {$stage eq "place"} {
         check_scan_chains $target_chains $scan_exempt
     }
@@ -432,6 +454,26 @@ expect_failure "outline" {
     $box init [$die xMin] [$die yMin] [$die xMax] [$die yMax]
     $block setDieArea $box
     check_outline
+}
+# The load of one bit moves onto another bit's net, as a repair that
+# shares tie cells would do.
+expect_failure "revision ties" {
+    set outputs {}
+    foreach inst [$block getInsts] {
+        if {![string match u_config.u_revision.* [plain_name $inst]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+        }
+    }
+    set kept  [[lindex $outputs 0] getNet]
+    set moved [[lindex $outputs end] getNet]
+    foreach iterm [$moved getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $kept
+        }
+    }
+    check_revision_ties
 }
 if {$stage eq "place"} {
     expect_failure "scan chains" {

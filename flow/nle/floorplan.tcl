@@ -187,4 +187,19 @@ source flow/nle/feed_points.tcl
 # M1 holds only cell pins and rails, so routing starts at M2 as in the kit.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# ----------------------------------------------------------------------------
+# Revision tie cells
+# ----------------------------------------------------------------------------
+
+# The revision byte's tie cells and nets stay as synthesized, because the
+# placement repair otherwise moves one bit's load onto a neighbouring tie
+# cell of the same level and removes the cell.
+set revision_ties [get_cells u_config.u_revision.*]
+set revision_nets [get_nets u_config.revision*]
+if {[llength $revision_ties] != 8 || [llength $revision_nets] != 8} {
+    error "revision byte: [llength $revision_ties] tie cells and [llength $revision_nets] nets, 8 expected"
+}
+set_dont_touch $revision_ties
+set_dont_touch $revision_nets
+
 save_stage floorplan
