@@ -325,8 +325,9 @@ ci-early_top: ci-flow_top
 
 # Rebuilds every level to its GDS, then judges the slice before the top,
 # whose levels check needs the slice's own run on the same GDS, takes both
-# through the kit-update ECO and judges them again, and ends with the
-# project's own checks. A run that gives SIGNOFF FAIL stops it.
+# through the kit-update ECO and then the metal ECO of revision 2, judging
+# each again, and ends with the project's own checks. A run that gives
+# SIGNOFF FAIL stops it.
 .PHONY: signoff signoff-levels signoff-checks
 
 signoff: signoff-levels signoff-checks
@@ -343,17 +344,30 @@ signoff-levels:
 	$(SIGNOFF) run signoff/nle_slice_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/nle_slice_eco/signoff
 	@$(MAKE) --no-print-directory LEVEL=nle eco
 	$(SIGNOFF) run signoff/nle_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/nle_eco/signoff
+	@$(MAKE) --no-print-directory LEVEL=nle_slice meco
+	$(SIGNOFF) run signoff/nle_slice_meco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/nle_slice_meco/signoff
+	@$(MAKE) --no-print-directory LEVEL=nle meco
+	$(SIGNOFF) run signoff/nle_meco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/nle_meco/signoff
 
 # Every own check runs even after one has failed, so that a run shows all
 # of its misses, and the target then fails with the list of those that did.
+# The drop at column B's offsets takes longest, so it runs beside the rest.
 signoff-checks: signoff-levels
 	@failed=""; \
+	( $(MAKE) --no-print-directory column-b-drop > $(BUILD_ROOT)/column_b.log 2>&1; echo $$? > $(BUILD_ROOT)/column_b.status ) & \
+	column_b=$$!; \
 	$(MAKE) --no-print-directory LEVEL=nle_slice check-floorplan checks CHECK_STAGE=final || failed="$$failed slice-checks"; \
 	$(MAKE) --no-print-directory LEVEL=nle check-floorplan checks CHECK_STAGE=final || failed="$$failed top-checks"; \
+	$(MAKE) --no-print-directory LEVEL=nle check-targets-eco || failed="$$failed check-targets-eco"; \
+	$(MAKE) --no-print-directory LEVEL=nle check-targets-meco || failed="$$failed check-targets-meco"; \
 	$(MAKE) --no-print-directory LEVEL=nle check-flat-timing || failed="$$failed check-flat-timing"; \
 	$(MAKE) --no-print-directory LEVEL=nle check-flat-timing-eco || failed="$$failed check-flat-timing-eco"; \
+	$(MAKE) --no-print-directory LEVEL=nle check-flat-timing-meco || failed="$$failed check-flat-timing-meco"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory check-links || failed="$$failed check-links"; \
+	wait $$column_b; \
+	cat $(BUILD_ROOT)/column_b.log; \
+	test "$$(cat $(BUILD_ROOT)/column_b.status 2>/dev/null)" = 0 || failed="$$failed column-b-drop"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
 

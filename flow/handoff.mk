@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk : hand-off views of each level, before and after the ECO
+# handoff.mk : hand-off views of each level and its ECOs
 # ============================================================================
 
 HANDOFF       := $(BUILD_ROOT)/handoff
@@ -12,8 +12,10 @@ handoff_sources = $(addprefix $(1)/final/$(LEVEL),.odb .def .gds) $(addprefix $(
 
 HANDOFF_LEVEL := $(HANDOFF)/$(LEVEL)
 HANDOFF_ECO   := $(HANDOFF)/$(LEVEL)_eco
+HANDOFF_MECO  := $(HANDOFF)/$(LEVEL)_meco
 LEVEL_SOURCES := $(call handoff_sources,$(RESULTS))
 ECO_SOURCES   := $(call handoff_sources,$(ECO_RESULTS))
+MECO_SOURCES  := $(call handoff_sources,$(MECO_RESULTS))
 
 .PHONY: handoff handoff-level
 
@@ -22,7 +24,7 @@ handoff:
 	@$(MAKE) --no-print-directory LEVEL=nle_slice handoff-level
 	@$(MAKE) --no-print-directory LEVEL=nle handoff-level
 
-handoff-level: $(HANDOFF_LEVEL)/files.txt $(HANDOFF_ECO)/files.txt
+handoff-level: $(HANDOFF_LEVEL)/files.txt $(HANDOFF_ECO)/files.txt $(HANDOFF_MECO)/files.txt
 
 # ----------------------------------------------------------------------------
 # Mode constraints and pin order
@@ -42,6 +44,7 @@ endef
 
 $(eval $(call handoff_views,$(RESULTS),))
 $(eval $(call handoff_views,$(ECO_RESULTS),$$(ECO_ENVIRONMENT)))
+$(eval $(call handoff_views,$(MECO_RESULTS),$$(MECO_ENVIRONMENT)))
 
 # ----------------------------------------------------------------------------
 # Folders
@@ -55,6 +58,7 @@ endef
 
 $(foreach source,$(LEVEL_SOURCES),$(eval $(call handoff_copy,$(source),$(HANDOFF_LEVEL)/$(notdir $(source)))))
 $(foreach source,$(ECO_SOURCES),$(eval $(call handoff_copy,$(source),$(HANDOFF_ECO)/$(notdir $(source)))))
+$(foreach source,$(MECO_SOURCES),$(eval $(call handoff_copy,$(source),$(HANDOFF_MECO)/$(notdir $(source)))))
 
 # The list names the commit and whether the tree held changes, and is
 # written again on every run, since both can change while the files do not.
@@ -74,4 +78,7 @@ $(HANDOFF_LEVEL)/files.txt: $(addprefix $(HANDOFF_LEVEL)/,$(notdir $(LEVEL_SOURC
 	$(handoff_list)
 
 $(HANDOFF_ECO)/files.txt: $(addprefix $(HANDOFF_ECO)/,$(notdir $(ECO_SOURCES))) FORCE
+	$(handoff_list)
+
+$(HANDOFF_MECO)/files.txt: $(addprefix $(HANDOFF_MECO)/,$(notdir $(MECO_SOURCES))) FORCE
 	$(handoff_list)

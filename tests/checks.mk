@@ -124,3 +124,12 @@ check-banned-cells:
 check-targets: $(LEVEL_INPUTS)
 	TARGET_LEVEL=$(LEVEL) TARGET_STAGE=$(CHECK_STAGE) BUILD_ROOT=$(BUILD_ROOT) \
 	    $(VIEWER) tests/targets.tcl
+
+# The specification's targets on the finished hierarchy after each ECO,
+# read where it stands
+.PHONY: check-targets-eco check-targets-meco
+
+check-targets-eco check-targets-meco: check-targets-%:
+	TARGET_LEVEL=nle TARGET_STAGE=final BUILD_ROOT=$(BUILD_ROOT) \
+	    TARGET_SLICE_LAYOUT=$(BUILD_ROOT)/nle_slice_$*/final/nle_slice.def TARGET_TOP_LAYOUT=$(BUILD_ROOT)/nle_$*/final/nle.def \
+	    $(VIEWER) tests/targets.tcl

@@ -20,7 +20,7 @@ offset_shift_20_40 := FEED_VDD="32.5 2.5" FEED_VSS="7.5 27.5"
 offset_shift_20_10 := FEED_VDD="32.5 22.5" FEED_VSS="7.5 47.5"
 offset_shift_40_30 := FEED_VDD="2.5 42.5" FEED_VSS="27.5 17.5"
 
-.PHONY: column-b-feed-points column-b-drop column-b-drop-top column-b-drop-eco feed-points-self-test
+.PHONY: column-b-feed-points column-b-drop column-b-drop-top column-b-drop-eco column-b-drop-meco feed-points-self-test
 
 # ----------------------------------------------------------------------------
 # Feed points
@@ -93,9 +93,25 @@ column-b-drop-eco:
 	@$(MAKE) --no-print-directory column-b-drop-top COLUMN_B_DATABASE=$(BUILD_ROOT)/nle_eco/final/nle.odb \
 	    COLUMN_B_CONFIG=signoff/nle_eco.toml COLUMN_B_RESULTS=$(BUILD_ROOT)/column_b_eco
 
-# Both tops, the ECO'd one even after the other has failed
+# The metal-ECO'd top keeps the grid and the feed points as well.
+column-b-drop-meco:
+	@$(MAKE) --no-print-directory column-b-drop-top COLUMN_B_DATABASE=$(BUILD_ROOT)/nle_meco/final/nle.odb \
+	    COLUMN_B_CONFIG=signoff/nle_meco.toml COLUMN_B_RESULTS=$(BUILD_ROOT)/column_b_meco
+
+# Every top side by side, each in a log of its own that is shown when all
+# have ended. Each top is run even after another has failed.
+COLUMN_B_TOPS ?= top eco meco
+
 column-b-drop:
+	@mkdir -p $(BUILD_ROOT)
 	@failed=""; \
-	$(MAKE) --no-print-directory column-b-drop-top || failed="$$failed top"; \
-	$(MAKE) --no-print-directory column-b-drop-eco || failed="$$failed eco"; \
+	for top in $(COLUMN_B_TOPS); do \
+	    ( $(MAKE) --no-print-directory column-b-drop-$$top > $(BUILD_ROOT)/column_b_$$top.log 2>&1; \
+	      echo $$? > $(BUILD_ROOT)/column_b_$$top.status ) & \
+	done; \
+	wait; \
+	for top in $(COLUMN_B_TOPS); do \
+	    echo "column B: $$top"; cat $(BUILD_ROOT)/column_b_$$top.log; \
+	    test "$$(cat $(BUILD_ROOT)/column_b_$$top.status)" = 0 || failed="$$failed $$top"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "column B: failed on$$failed"; exit 1; fi

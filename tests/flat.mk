@@ -20,6 +20,7 @@ BALANCE_TOLERANCE ?= 10
 BALANCE_SCRIPT    := tests/clock_arrivals.tcl
 
 .PHONY: check-flat-timing flat-timing-self-test check-clock-balance clock-balance-self-test check-flat-timing-eco
+.PHONY: check-flat-timing-meco
 
 # ----------------------------------------------------------------------------
 # Steps
@@ -164,5 +165,15 @@ clock-balance-self-test: $(ARRIVAL_FIGURES)
 check-flat-timing-eco:
 	@$(MAKE) --no-print-directory LEVEL=nle check-flat-timing \
 	    FLAT_TOP=$(BUILD_ROOT)/nle_eco/final FLAT_SLICE=$(BUILD_ROOT)/nle_slice_eco FLAT_RESULTS=$(BUILD_ROOT)/flat_eco \
+	    FLAT_KIT=$(abspath $(BUILD_ROOT)/kit_update) FLAT_RULES=$(BUILD_ROOT)/kit_update/rcx_patterns.rules \
+	    FLAT_RC=$(BUILD_ROOT)/kit_update/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# The metal-ECO'd slice in the metal-ECO'd top
+# ----------------------------------------------------------------------------
+
+check-flat-timing-meco:
+	@$(MAKE) --no-print-directory LEVEL=nle check-flat-timing \
+	    FLAT_TOP=$(BUILD_ROOT)/nle_meco/final FLAT_SLICE=$(BUILD_ROOT)/nle_slice_meco FLAT_RESULTS=$(BUILD_ROOT)/flat_meco \
 	    FLAT_KIT=$(abspath $(BUILD_ROOT)/kit_update) FLAT_RULES=$(BUILD_ROOT)/kit_update/rcx_patterns.rules \
 	    FLAT_RC=$(BUILD_ROOT)/kit_update/setRC.tcl

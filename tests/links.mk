@@ -6,7 +6,7 @@
 # to time the links wherever the pins stand, with the column wire running
 # along the channel between pins apart) and the wire RC
 LINK_HANDOFF  = $(HANDOFF)
-LINK_VIEWS   ?= nle nle_eco
+LINK_VIEWS   ?= nle nle_eco nle_meco
 LINK_PAIRING ?= position
 LINK_RC      ?= $(PLATFORM_DIR)/setRC.tcl
 LINK_RESULTS ?= $(BUILD_ROOT)/links

@@ -26,6 +26,15 @@ set total_estimate      132600
 set level_margin        0.20
 set total_margin        0.10
 
+# After an ECO the planned size no longer applies. The kit update's own
+# targets hold instead, raised by the count of the spare and revision tie
+# cells that the layout holds, because those are not the ECO's.
+set eco_slice_cells     32827
+set eco_slice_slvt      0.05
+set eco_top_cells       21700
+set eco_top_slvt        0.02
+set eco_mode            [info exists ::env(TARGET_SLICE_LAYOUT)]
+
 # ----------------------------------------------------------------------------
 # Measures
 # ----------------------------------------------------------------------------
@@ -69,6 +78,27 @@ proc check_slvt {name} {
         [format "%.1f%% of %d cells, at most %.0f%%" [expr {100 * $share}] [llength $cells] [expr {100 * $slvt_limit}]]
 }
 
+# Spare cells and the ID register's revision tie cells
+proc reserved_count {cells} {
+    set count 0
+    foreach inst $cells {
+        set name [$inst getName]
+        if {[string match spare_* $name] || [string match u_config.u_revision.* $name]} { incr count }
+    }
+    return $count
+}
+
+proc check_share {name cells limit} {
+    set share [expr {[llength $cells] ? double([slvt_count $cells]) / [llength $cells] : 1.0}]
+    check "$name SLVT share" [expr {$share <= $limit}] \
+        [format "%.1f%% of %d cells, at most %.0f%%" [expr {100 * $share}] [llength $cells] [expr {100 * $limit}]]
+}
+
+proc check_at_most {name count limit reserved} {
+    set raised [expr {$limit + $reserved}]
+    check $name [expr {$count <= $raised}] [format "%d, at most %d (%d and %d spare or tie cells)" $count $raised $limit $reserved]
+}
+
 proc check_estimate {name count estimate margin} {
     set deviation [expr {double($count) / $estimate - 1.0}]
     check $name [expr {abs($deviation) <= $margin}] \
@@ -87,13 +117,23 @@ if {$level eq "nle"} {
 set slice_floorplan $build/nle_slice/floorplan/nle_slice.def
 set slice_layout    $build/nle_slice/$stage/nle_slice.def
 set top_layout      $build/nle/$stage/nle.def
+if {$eco_mode} {
+    set slice_layout $::env(TARGET_SLICE_LAYOUT)
+    set top_layout   $::env(TARGET_TOP_LAYOUT)
+}
 
 open_def $slice_floorplan
 check_utilization $slice_utilization $utilization_margin
 
 open_def $slice_layout
 set slice_cells [llength [level_cells]]
-check_estimate "nle_slice cells" $slice_cells $slice_estimate $level_margin
+if {$eco_mode} {
+    set cells [level_cells]
+    check_at_most "nle_slice ECO cells" [llength $cells] $eco_slice_cells [reserved_count $cells]
+    check_share "nle_slice ECO" $cells $eco_slice_slvt
+} else {
+    check_estimate "nle_slice cells" $slice_cells $slice_estimate $level_margin
+}
 check_slvt nle_slice
 
 if {$level eq "nle"} {
@@ -103,9 +143,16 @@ if {$level eq "nle"} {
         if {[[$inst getMaster] getName] eq "nle_slice"} { incr slices }
     }
     set top_cells [llength [level_cells]]
-    check_estimate "nle own cells" $top_cells $top_estimate $level_margin
+    if {$eco_mode} {
+        set cells [level_cells]
+        check_at_most "nle ECO own cells" [llength $cells] $eco_top_cells [reserved_count $cells]
+        check_share "nle ECO" $cells $eco_top_slvt
+        puts "NOTE  planned size            not judged after an ECO; [expr {$top_cells + $slices * $slice_cells}] cells in all"
+    } else {
+        check_estimate "nle own cells" $top_cells $top_estimate $level_margin
+        check_estimate "cells in all" [expr {$top_cells + $slices * $slice_cells}] $total_estimate $total_margin
+    }
     check_slvt nle
-    check_estimate "cells in all" [expr {$top_cells + $slices * $slice_cells}] $total_estimate $total_margin
 }
 lassign [check_counts] passed failed
 
@@ -157,9 +204,16 @@ expect_failure "utilization" {
 }
 
 open_def $slice_layout
-expect_failure "slice cells" {
-    spoil_count [expr {2 * $level_margin}]
-    check_estimate "nle_slice cells" [llength [level_cells]] $slice_estimate $level_margin
+if {$eco_mode} {
+    expect_failure "slice ECO cells" {
+        set cells [level_cells]
+        check_at_most "nle_slice ECO cells" [llength $cells] [expr {[llength $cells] - [reserved_count $cells] - 1}] [reserved_count $cells]
+    }
+} else {
+    expect_failure "slice cells" {
+        spoil_count [expr {2 * $level_margin}]
+        check_estimate "nle_slice cells" [llength [level_cells]] $slice_estimate $level_margin
+    }
 }
 expect_failure "slice SLVT share" {
     spoil_slvt
@@ -168,17 +222,24 @@ expect_failure "slice SLVT share" {
 
 if {$level eq "nle"} {
     open_def $top_layout
-    expect_failure "top cells" {
-        spoil_count [expr {2 * $level_margin}]
-        check_estimate "nle own cells" [llength [level_cells]] $top_estimate $level_margin
+    if {$eco_mode} {
+        expect_failure "top ECO cells" {
+            set cells [level_cells]
+            check_at_most "nle ECO own cells" [llength $cells] [expr {[llength $cells] - [reserved_count $cells] - 1}] [reserved_count $cells]
+        }
+    } else {
+        expect_failure "top cells" {
+            spoil_count [expr {2 * $level_margin}]
+            check_estimate "nle own cells" [llength [level_cells]] $top_estimate $level_margin
+        }
+        expect_failure "cells in all" {
+            check_estimate "cells in all" [expr {$top_cells + ($slices - 1) * $slice_cells}] \
+                $total_estimate $total_margin
+        }
     }
     expect_failure "top SLVT share" {
         spoil_slvt
         check_slvt nle
-    }
-    expect_failure "cells in all" {
-        check_estimate "cells in all" [expr {$top_cells + ($slices - 1) * $slice_cells}] \
-            $total_estimate $total_margin
     }
 }
 
