@@ -10,7 +10,7 @@ FILE_LIST    ?= rtl/$(LEVEL).f
 
 RESULTS      := $(BUILD_ROOT)/$(LEVEL)
 LEVEL_FLOW   := flow/$(LEVEL)
-FLOW_LIBRARY := $(addprefix flow/lib/,kit.tcl stage.tcl pins.tcl scan.tcl report.tcl)
+FLOW_LIBRARY := $(addprefix flow/lib/,kit.tcl stage.tcl spares.tcl pins.tcl scan.tcl report.tcl)
 CONSTRAINTS  := $(wildcard constraints/$(LEVEL).sdc constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc)
 
 # Every script of a level but the stages, the check and the picture is

@@ -209,10 +209,13 @@ eco_write_lines $folder/unbuffered_timing.rpt [concat [eco_cell_figures] [eco_co
 
 # Cells that the frozen placement lets change (synthesis names, the
 # repair's and the ECO's own) are made smaller where the routed slack
-# allows, and the limits of slew and load are repaired again.
+# allows, and the limits of slew and load are repaired again. Spare cells
+# are firm, so they would pass for the ECO's own, but they keep their
+# masters for a later metal change.
 set changeable {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[spare_is_spare $inst]} continue
     if {![dict exists $locked $name] || [string match _* $name] || [string match remap* $name]} {
         lappend changeable $name
     }

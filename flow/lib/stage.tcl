@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set flow_level   $::env(FLOW_LEVEL)
 set flow_results $::env(FLOW_RESULTS)
@@ -78,8 +79,9 @@ proc check_stage {stage} {
     file mkdir $flow_results/$stage
     set report $flow_results/$stage/check_setup.rpt
     check_setup -verbose > $report
-    if {[file size $report]} {
-        error "$stage: timing setup findings in $report"
+    set findings [setup_findings $report $::setup_exempt]
+    if {[llength $findings]} {
+        error "$stage: timing setup findings in $report: [lrange $findings 0 3]"
     }
     foreach net {VDD VSS} {
         if {![check_power_grid -net $net]} {

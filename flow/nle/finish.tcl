@@ -66,6 +66,7 @@ set violations [route_faults $flow_results/final/drc.rpt]
 puts "finish: $markers router markers, [expr {$markers - $violations}] of them at notch pins, $antennas antenna violations"
 
 save_stage final
+write_spare_map $flow_results/final/$flow_level.spares.txt
 write_verilog -remove_cells [list $kit_tap {*}$kit_fillers] $flow_results/final/$flow_level.v
 
 # ----------------------------------------------------------------------------

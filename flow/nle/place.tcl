@@ -82,6 +82,12 @@ foreach inst $overlap_cells {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+insert_spares $spare_pitch $spare_merge $spare_anchors $spare_anchor_ties
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -136,6 +142,7 @@ run_hook before_repair
 repair_timing -setup
 
 detailed_placement
+fix_spares
 optimize_mirroring
 check_placement
 
@@ -150,4 +157,5 @@ check_power_grid -net VSS
 estimate_parasitics -placement
 report_stage place
 save_stage place
+write_spare_map $flow_results/place/$flow_level.spares.txt
 write_verilog -remove_cells $kit_tap $flow_results/place/$flow_level.v

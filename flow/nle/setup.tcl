@@ -37,6 +37,17 @@ set scan_column    6.0
 # A chain never ends on the first stage of a synchronizer.
 set scan_avoid_last {*_sync.stage1*}
 
+# The top's registers lie along the spine, in the arm, in the hub and at
+# the east outputs, and a grid of this pitch (um) over them gives clusters
+# along all four. The spine crosses a grid line, so centres closer than
+# the merge distance (um) become one. The register file gets one of its
+# own, with eight free tie cells of each value, so that metal alone can
+# set the revision byte.
+set spare_pitch       60.0
+set spare_merge       40.0
+set spare_anchors     {u_config.u_regfile.*}
+set spare_anchor_ties 8
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -21,6 +21,7 @@ check_placement
 # ----------------------------------------------------------------------------
 
 save_stage final
+write_spare_map $flow_results/final/$flow_level.spares.txt
 write_verilog -remove_cells [list $kit_tap {*}$kit_fillers] $flow_results/final/$flow_level.v
 
 extract_kit_parasitics

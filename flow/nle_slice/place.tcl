@@ -14,6 +14,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+insert_spares $spare_pitch
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -37,6 +43,7 @@ unset_dont_use $kit_slvt
 repair_timing -setup
 
 detailed_placement
+fix_spares
 optimize_mirroring
 check_placement
 global_connect
@@ -49,4 +56,5 @@ check_stage place
 estimate_parasitics -placement
 report_stage place
 save_stage place
+write_spare_map $flow_results/place/$flow_level.spares.txt
 write_verilog -remove_cells $kit_tap $flow_results/place/$flow_level.v

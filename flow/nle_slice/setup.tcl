@@ -51,6 +51,10 @@ set place_density  0.60
 set scan_chains    {0 1 2 3}
 set scan_column    6.0
 
+# A grid of this pitch (um) gives 20 spare clusters, and every register
+# lies within 25 um of one along the wires.
+set spare_pitch    25.0
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
