@@ -22,7 +22,7 @@ ECO_CLOCKS = clk
 # The slice hands views to the level above, the top only its GDS.
 ECO_HANDOFF = $(ECO_VIEWS) $(ECO_RESULTS)/final/$(LEVEL).gds
 
-.PHONY: kit-update eco eco-start-timing eco-views eco-equivalence eco-banned eco-cases eco-signoff
+.PHONY: kit-update eco eco-start-timing eco-views eco-equivalence eco-banned eco-cases eco-signoff eco-spares
 
 # ----------------------------------------------------------------------------
 # Kit update
@@ -141,7 +141,11 @@ eco-cases:
 	python3 tests/eco_banned.py --expect 2 tests/cases/eco_banned_components.def
 	python3 tests/eco_kit_update.py --kit $(PLATFORM_DIR)
 
-eco: eco-start-timing eco-banned eco-equivalence eco-views
+# Every spare of the level keeps its master and place through the ECO.
+eco-spares: $(ECO_RESULTS)/final/$(LEVEL).odb
+	python3 tests/spare_map.py $(RESULTS)/final/$(LEVEL).spares.txt $(ECO_RESULTS)/final/$(LEVEL).spares.txt
+
+eco: eco-start-timing eco-banned eco-equivalence eco-views eco-spares
 
 # A whole run takes about eight minutes on eight threads.
 eco-signoff: eco

@@ -10,10 +10,10 @@ SIMULATE_BENCH ?= tools/simulate.sh
 export SIMULATE
 
 .PHONY: checks check-scan check-four-state check-four-state-netlist check-power-up check-assertions check-bench-cases
-.PHONY: check-banned-cells check-targets check-slice-stage
+.PHONY: check-banned-cells check-targets check-slice-stage check-spares check-spare-cases
 
 checks: check-scan check-four-state check-four-state-netlist check-power-up check-assertions check-bench-cases \
-        check-banned-cells check-targets
+        check-banned-cells check-targets check-spares check-spare-cases
 
 # ----------------------------------------------------------------------------
 # Databases and netlists of a level
@@ -124,3 +124,22 @@ check-banned-cells:
 check-targets: $(LEVEL_INPUTS)
 	TARGET_LEVEL=$(LEVEL) TARGET_STAGE=$(CHECK_STAGE) BUILD_ROOT=$(BUILD_ROOT) \
 	    $(VIEWER) tests/targets.tcl
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every spare of the placement's map stands in the stage's map with the
+# same master and place. The slice holds each register within 25 um of a
+# cluster.
+SPARE_REACH_nle_slice := 25
+SPARE_MAPS := $(RESULTS)/place/$(LEVEL).spares.txt $(if $(filter-out place,$(CHECK_STAGE)),$(RESULTS)/$(CHECK_STAGE)/$(LEVEL).spares.txt)
+
+check-spares: $(LEVEL_INPUTS)
+	python3 tests/spare_map.py $(SPARE_MAPS) $(if $(SPARE_REACH_$(LEVEL)),--reach $(SPARE_REACH_$(LEVEL)))
+
+# A tied flop that no exemption names must stop the timing setup check,
+# and a spare that moved must fail the map comparison.
+check-spare-cases:
+	tclsh tests/spare_cases.tcl
+	python3 tests/spare_map.py --expect-fault tests/cases/spare_map_first.txt tests/cases/spare_map_moved.txt

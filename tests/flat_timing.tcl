@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/lib/kit.tcl
+source flow/lib/spares.tcl
 
 set step $::env(FLAT_STEP)
 
@@ -110,10 +111,11 @@ if {$step eq "time"} {
     read_sdc [need_file $::env(FLAT_SDC)]
     set_propagated_clock [all_clocks]
 
-    # Every register clocked and every endpoint timed
+    # Every register clocked and every endpoint timed, spares aside
     check_setup -verbose -unconstrained_endpoints -no_clock > $folder/$view.check_setup.rpt
-    if {[file size $folder/$view.check_setup.rpt]} {
-        puts "FAIL  unclocked or unconstrained endpoints in $folder/$view.check_setup.rpt"
+    set findings [setup_findings $folder/$view.check_setup.rpt $setup_exempt]
+    if {[llength $findings]} {
+        puts "FAIL  unclocked or unconstrained endpoints in $folder/$view.check_setup.rpt: [lrange $findings 0 2]"
         exit 1
     }
 

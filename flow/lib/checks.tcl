@@ -282,6 +282,19 @@ proc check_reset {} {
 # Objects for spoiling a design in self-tests
 # ----------------------------------------------------------------------------
 
+# A spare flop under a name that no exemption covers, as a tied flop left in
+# by mistake would be
+proc spoil_spare_flop {} {
+    set flops [cells_where { expr {[string match spare_* [$inst getName]] && [is_flop $inst]} }]
+    if {![llength $flops]} {
+        error "no spare flop to spoil"
+    }
+    set flop [lindex $flops 0]
+    set name [$flop getName]
+    $flop rename stray_tied_flop
+    return [list $flop $name]
+}
+
 proc cells_where {condition} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -25,8 +25,9 @@ set supply_top         M9
 set target_chains      {16 17 18 19 20 21}
 
 # The reset synchronizers keep their flops with asynchronous reset, off the
-# chains.
-set scan_exempt {u_resets.*}
+# chains. Spare flops stay off them too, with clock and data tied, until a
+# metal change uses one.
+set scan_exempt {u_resets.* spare_*}
 
 proc um_rect {box} {
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
@@ -434,6 +435,11 @@ expect_failure "outline" {
     check_outline
 }
 if {$stage eq "place"} {
+    expect_failure "spare flop renamed" {
+        lassign [spoil_spare_flop] flop name
+        check_scan_chains $target_chains $scan_exempt
+        $flop rename $name
+    }
     expect_failure "scan chains" {
         [[lindex $flops [expr {[llength $flops] / 2}]] findITerm SI] disconnect
         check_scan_chains $target_chains $scan_exempt

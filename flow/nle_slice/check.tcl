@@ -19,6 +19,10 @@ set target_chains      {0 1 2 3}
 set target_layers      {M1 M6}
 set target_keepout     2.0
 
+# Spare flops stay off the chains, with clock and data tied, until a metal
+# change uses one.
+set scan_exempt        {spare_*}
+
 # Each kernel column copies the window symbols that its own terms use, 16
 # flops a symbol, so the count follows the term table of nle_pkg.
 proc window_copy_target {} {
@@ -59,7 +63,7 @@ check_keepout $target_keepout
 check_pin_sides south M6
 check_layers [list signal $signal_layers clock $clock_layers] {*}$target_layers
 if {$stage eq "place"} {
-    check_scan_chains $target_chains {}
+    check_scan_chains $target_chains $scan_exempt
     check_flop_count "window copies" $copy_pattern $copy_target
 }
 lassign [check_counts] passed failed
@@ -127,9 +131,14 @@ expect_failure "routing layers" {
     check_layers {signal M2-M7} {*}$target_layers
 }
 if {$stage eq "place"} {
+    expect_failure "spare flop renamed" {
+        lassign [spoil_spare_flop] flop name
+        check_scan_chains $target_chains $scan_exempt
+        $flop rename $name
+    }
     expect_failure "scan chains" {
         [[lindex $flops [expr {[llength $flops] / 2}]] findITerm SI] disconnect
-        check_scan_chains $target_chains {}
+        check_scan_chains $target_chains $scan_exempt
     }
     expect_failure "window copies" {
         foreach inst $flops {
