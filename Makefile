@@ -213,7 +213,7 @@ PICTURE_STAGE ?= place
 export FLOW_PICTURE_STAGE := $(PICTURE_STAGE)
 
 $(RESULTS)/$(PICTURE_STAGE)/$(LEVEL).png: $(RESULTS)/$(PICTURE_STAGE)/$(LEVEL).odb $(PICTURE_SCRIPT) $(LEVEL_VIEWS)
-	$(call logged,picture,$(VIEWER) $(PICTURE_SCRIPT))
+	$(call logged,picture,$(VIEWER) -gui $(PICTURE_SCRIPT))
 
 picture: $(RESULTS)/$(PICTURE_STAGE)/$(LEVEL).png
 
@@ -375,6 +375,29 @@ $(RESULTS)/cell_classes.txt: $(addprefix $(CELL_FOLDER)/,$(addsuffix .txt,$(CELL
 
 .PHONY: cell-classes
 cell-classes: $(RESULTS)/cell_classes.txt
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Count, area and leakage of the spares in one stage's database (eco_final
+# for the ECO's), at the sign-off power corner TT and at SS. The databases
+# are read as they stand and never rebuilt for this.
+SPARE_STAGE   ?= final
+SPARE_CORNERS := TT SS
+SPARE_INPUT    = $(if $(filter eco_%,$(SPARE_STAGE)),$(ECO_RESULTS)/$(SPARE_STAGE:eco_%=%),$(RESULTS)/$(SPARE_STAGE))/$(LEVEL).odb
+SPARE_FOLDER   = $(RESULTS)/spare_figures
+
+.PHONY: spare-figures
+spare-figures:
+	@test -f $(SPARE_INPUT) || { echo "spare-figures: $(SPARE_INPUT) is not built"; exit 1; }
+	@mkdir -p $(SPARE_FOLDER)
+	@for corner in $(SPARE_CORNERS); do \
+	    SPARE_INPUT=$(SPARE_INPUT) SPARE_CORNER=$$corner SPARE_OUTPUT=$(SPARE_FOLDER)/$(SPARE_STAGE).$$corner.txt \
+	        $(LAYOUT) flow/lib/spare_figures.tcl > $(SPARE_FOLDER)/$(SPARE_STAGE).$$corner.log 2>&1 \
+	        || { tail -20 $(SPARE_FOLDER)/$(SPARE_STAGE).$$corner.log; exit 1; }; \
+	    cat $(SPARE_FOLDER)/$(SPARE_STAGE).$$corner.txt; \
+	done
 
 # ----------------------------------------------------------------------------
 # Hold buffers of the top's global-route repair

@@ -62,7 +62,7 @@ set rules {
     logic             {[synthesized $name] && !$is_block && ![regexp {^(SDFH|TIE|ICG)} $master]}
     scan_flops        {[regexp {^SDFH} $master]}
     clock_gates       {[regexp {^ICG} $master]}
-    tie_cells         {[regexp {^TIE(HI|LO)x} $master]}
+    tie_cells         {[regexp {^TIE(HI|LO)x} $master] && ![string match spare_* $name]}
     port_buffers      {[regexp {^(input|output)\d+$|^scan_out\[\d+\]_buffer$} $name]}
     electrical_repair {[regexp {^(load_slew|max_length|max_cap|wire)\d+$} $name] || [rebuffer $name before]}
     setup_repair      {[regexp {^remap\d+$} $name] || [rebuffer $name after]}
@@ -71,6 +71,7 @@ set rules {
     clock_by_hand     {[regexp {^clock_|^sram_clock_buffer$} $name]}
     scan_enable_tree  {[regexp {^clkbuf_.*_scan_en$|^scan_enable_(port|gates)\d+$} $name]}
     eco_replacements  {[regexp {_eco\d+$} $name]}
+    spares            {[string match spare_* $name]}
     taps              {$master eq $kit_tap}
     fill              {[regexp {^FILLER(xp5)?_} $master]}
     macros            {$is_block}
