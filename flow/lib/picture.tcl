@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set level   $::env(FLOW_LEVEL)
 set results $::env(FLOW_RESULTS)
@@ -14,4 +15,6 @@ if {[info exists ::env(FLOW_PICTURE_STAGE)]} {
 read_kit_lefs
 read_def $results/$stage/$level.def
 
+# Spare cells in magenta
+puts "marked: [mark_spares 3] spare cells"
 save_image -resolution 0.05 $results/$stage/$level.png

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set picture $::env(PICTURE_NAME)
 set build   $::env(PICTURE_BUILD)
@@ -105,6 +106,16 @@ if {$picture eq "nle_slice_eco"} {
     }
     puts [format "marked: %d cells added, %d on another master, of %d logic cells before the ECO" \
         $added $changed [array size before]]
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The routed pictures mark the level's own spare cells in magenta. The
+# ECO's pair keeps its two colours for the cells that the ECO changed.
+if {$picture in {nle_slice_routed nle_routed}} {
+    puts "marked: [mark_spares 3] spare cells"
 }
 
 save_image -area $area -resolution $resolution {*}$options $folder/$picture.png

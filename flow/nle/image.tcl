@@ -11,6 +11,7 @@ if {[info exists ::env(FLOW_PICTURE_STAGE)]} {
 
 read_top_lefs
 read_def $flow_results/$stage/$flow_level.def
+puts "marked: [mark_spares 3] spare cells"
 
 # The rails and straps would hide the cells, so the picture of the placement
 # leaves out every metal and via layer. The display options stay set from one
