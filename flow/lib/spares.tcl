@@ -100,6 +100,23 @@ proc spare_reach {registers centres} {
 # Cluster centres
 # ----------------------------------------------------------------------------
 
+# A centroid can fall on a macro or its halo, where the cluster would be
+# legalized into the nearest row, on top of another. Each centre therefore
+# moves to the register nearest to it.
+proc spare_nearest_register {registers x y} {
+    set best inf
+    set found {}
+    foreach inst $registers {
+        lassign [spare_center $inst] rx ry
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set found [list $rx $ry]
+        }
+    }
+    return $found
+}
+
 # The core is cut into a grid of about pitch um, and every grid cell that
 # holds registers gets a cluster at their centroid. The rule sees only the
 # placed registers, so it knows nothing of any later change. Where a strip
@@ -107,7 +124,7 @@ proc spare_reach {registers centres} {
 # so the closest pair under the merge distance (um) becomes one at their
 # weighted centroid, pair by pair. The anchor patterns name register groups
 # that must have a cluster of their own: the centre nearest to each group
-# moves to the group's centroid.
+# moves to the group's register nearest its centroid.
 proc spare_centres {registers pitch {merge 0} {anchors {}}} {
     set block [ord::get_db_block]
     set unit  [$block getDbUnitsPerMicron]
@@ -158,7 +175,7 @@ proc spare_centres {registers pitch {merge 0} {anchors {}}} {
     }
 
     set centres [lmap item $weighted {
-        list [expr {round([lindex $item 0])}] [expr {round([lindex $item 1])}]
+        spare_nearest_register $registers [lindex $item 0] [lindex $item 1]
     }]
 
     set anchored {}
@@ -177,8 +194,8 @@ proc spare_centres {registers pitch {merge 0} {anchors {}}} {
             incr sum_x $x
             incr sum_y $y
         }
-        set ax [expr {round(double($sum_x) / [llength $members])}]
-        set ay [expr {round(double($sum_y) / [llength $members])}]
+        lassign [spare_nearest_register $members [expr {double($sum_x) / [llength $members]}] \
+                     [expr {double($sum_y) / [llength $members]}]] ax ay
         set nearest 0
         set best inf
         for {set index 0} {$index < [llength $centres]} {incr index} {

@@ -44,7 +44,7 @@ set scan_avoid_last {*_sync.stage1*}
 # own, with eight free tie cells of each value, so that metal alone can
 # set the revision byte.
 set spare_pitch       60.0
-set spare_merge       40.0
+set spare_merge       50.0
 set spare_anchors     {u_config.u_regfile.*}
 set spare_anchor_ties 8
 
