@@ -26,7 +26,9 @@ set spare_kinds {
 }
 
 # Every input is tied low. A tie cell drives at most this many inputs, so
-# that its net stays short inside the cluster.
+# that its net stays short inside the cluster. Its net takes another name
+# than the cell, because a netlist reader refuses a cell and a wire of one
+# name.
 set spare_tie_fanout 8
 
 # Free tie cells of each value in every cluster, for later changes
@@ -285,7 +287,7 @@ proc spare_cluster {index centre vt free_ties} {
     set tie_count [expr {int(ceil(double([llength $inputs]) / $spare_tie_fanout))}]
     for {set number 1} {$number <= $tie_count} {incr number} {
         set tie [odb::dbInst_create $block [spare_master TIELOx1 $vt] ${prefix}_tie_$number]
-        set net [odb::dbNet_create $block ${prefix}_tie_$number]
+        set net [odb::dbNet_create $block ${prefix}_tie_${number}_low]
         [$tie findITerm L] connect $net
         foreach iterm [lrange $inputs [expr {($number - 1) * $spare_tie_fanout}] [expr {$number * $spare_tie_fanout - 1}]] {
             $iterm connect $net
