@@ -173,10 +173,11 @@ eco_write_lines $folder/routed_timing.rpt [concat [eco_cell_figures] [eco_corner
 # The repair bought slack for its margin on global routes, and the routed
 # slice has more. The buffers that the repair added come out where the
 # routed slack allows (hook after_eco_route), and the router wires their
-# nets again. Buffers of the start stay, because its placement is frozen.
+# nets again. Buffers of the start stay, because its placement is frozen,
+# and so do the spare buffers, which are firm and would pass for new ones.
 set eco_new_buffers {}
 foreach inst [$block getInsts] {
-    if {[dict exists $locked [$inst getName]]} continue
+    if {[dict exists $locked [$inst getName]] || [spare_is_spare $inst]} continue
     if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {HB*} [[$inst getMaster] getName]]} {
         lappend eco_new_buffers [$inst getName]
     }
