@@ -17,4 +17,10 @@ read_def $results/$stage/$level.def
 
 # Spare cells in magenta
 puts "marked: [mark_spares 3] spare cells"
-save_image -resolution 0.05 $results/$stage/$level.png
+# The viewer draws nothing without an area once it runs with its window.
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+set die   [$block getDieArea]
+set area  [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+
+save_image -area $area -resolution 0.05 $results/$stage/$level.png
