@@ -124,9 +124,11 @@ proc spare_nearest_register {registers x y} {
 # placed registers, so it knows nothing of any later change. Where a strip
 # of registers crosses a grid line, two centres can stand close together,
 # so the closest pair under the merge distance (um) becomes one at their
-# weighted centroid, pair by pair. The anchor patterns name register groups
-# that must have a cluster of their own: the centre nearest to each group
-# moves to the group's register nearest its centroid.
+# weighted centroid, pair by pair. Centres are taken to their nearest
+# register before they are compared, because two centroids far apart can
+# share one. The anchor patterns name register groups that must have a
+# cluster of their own: the centre nearest to each group moves to the
+# group's register nearest its centroid.
 proc spare_centres {registers pitch {merge 0} {anchors {}}} {
     set block [ord::get_db_block]
     set unit  [$block getDbUnitsPerMicron]
@@ -150,7 +152,8 @@ proc spare_centres {registers pitch {merge 0} {anchors {}}} {
     set weighted {}
     foreach key [lsort -dictionary [dict keys $sums]] {
         lassign [dict get $sums $key] sum_x sum_y count
-        lappend weighted [list [expr {double($sum_x) / $count}] [expr {double($sum_y) / $count}] $count]
+        lassign [spare_nearest_register $registers [expr {double($sum_x) / $count}] [expr {double($sum_y) / $count}]] x y
+        lappend weighted [list $x $y $count]
     }
 
     set limit [expr {$merge * $unit}]
