@@ -173,10 +173,11 @@ eco_write_lines $folder/routed_timing.rpt [concat [eco_cell_figures] [eco_corner
 # The repair bought slack for its margin on global routes, and the routed
 # slice has more. The buffers that the repair added come out where the
 # routed slack allows (hook after_eco_route), and the router wires their
-# nets again. Buffers of the start stay, because its placement is frozen.
+# nets again. Buffers of the start stay, because its placement is frozen,
+# and so do the spare buffers, which are firm and would pass for new ones.
 set eco_new_buffers {}
 foreach inst [$block getInsts] {
-    if {[dict exists $locked [$inst getName]]} continue
+    if {[dict exists $locked [$inst getName]] || [spare_is_spare $inst]} continue
     if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {HB*} [[$inst getMaster] getName]]} {
         lappend eco_new_buffers [$inst getName]
     }
@@ -209,10 +210,13 @@ eco_write_lines $folder/unbuffered_timing.rpt [concat [eco_cell_figures] [eco_co
 
 # Cells that the frozen placement lets change (synthesis names, the
 # repair's and the ECO's own) are made smaller where the routed slack
-# allows, and the limits of slew and load are repaired again.
+# allows, and the limits of slew and load are repaired again. Spare cells
+# are firm, so they would pass for the ECO's own, but they keep their
+# masters for a later metal change.
 set changeable {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[spare_is_spare $inst]} continue
     if {![dict exists $locked $name] || [string match _* $name] || [string match remap* $name]} {
         lappend changeable $name
     }

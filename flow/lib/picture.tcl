@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set level   $::env(FLOW_LEVEL)
 set results $::env(FLOW_RESULTS)
@@ -14,4 +15,12 @@ if {[info exists ::env(FLOW_PICTURE_STAGE)]} {
 read_kit_lefs
 read_def $results/$stage/$level.def
 
-save_image -resolution 0.05 $results/$stage/$level.png
+# Spare cells in magenta
+puts "marked: [mark_spares 3] spare cells"
+# The viewer draws nothing without an area once it runs with its window.
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+set die   [$block getDieArea]
+set area  [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+
+save_image -area $area -resolution 0.05 $results/$stage/$level.png
