@@ -123,6 +123,8 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 107   nle         ECO flat PASS     +5.8       0      +4.0       n/a        n/a    n/a         ``release_1_2``
 108   nle         drop PASS         n/a        n/a    n/a        n/a        n/a    n/a         ``top_column_b_drop``
 109   nle         ECO drop PASS     n/a        n/a    n/a        n/a        n/a    n/a         ``top_column_b_drop``
+110   nle         global route      +22.3      0      +10.1      0          n/a    n/a         ``top_tree_skew``
+111   nle         global route      +39.3      0      +10.0      0          n/a    n/a         ``top_tree_skew``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -174,6 +176,10 @@ the trial removal of the top's global-route hold buffers by group
 pads only missed ends, runs 102 to 107 the release run of that top
 (commit ``9e93036``) with its flat checks, and runs 108 and 109 the drop
 check at column B's offsets on that top before and after the ECO.
+Runs 110 and 111 are the top to global route on release 1.2's scripts
+(commit ``f9c4e4d``) and with the LMS update stage on a copy of the
+engine's clock gate (commit ``4ef31a6``), built in one build folder, with
+the stage's own figures.
 Runs 33 to 36 are the first release run of release 1.1 (commit ``1e2c369``), and
 run 37 is its flat timing check of the ECO'd top.
 Runs 60 to 64 are the overlap link check of the hand-off views: run 60 on

@@ -316,3 +316,83 @@ budget of the flat reading. The flat hold at FF rose from +2.2 to +3.5 ps
 before the ECO and to +4.0 ps after it; why it rose was not read. The
 sign-off runs of this top
 are in ``runs/release_1_2.rst``.
+
+8 LMS update stage on a copy of the gate
+========================================
+
+The base for this attempt and the next is the top of commit ``f9c4e4d``
+(release 1.2's scripts), built with ``make LEVEL=nle_slice views`` and
+``make LEVEL=nle global_route`` in an empty build folder. It gives the
+same 183 tree-stage and 152 global-route hold buffers and 20,443 cells as
+the release run. Its tree reads as follows at SS. The register tree
+splits at ``clkbuf_leaf_0_clk`` (the first level below the root, 201 ps),
+which drives both the LMS gate ``u_lms.u_gate.u_cell`` and
+``clkbuf_3_3_0_clk``, the branch of 255 of the 256 coefficient registers.
+Below the split the store has three buffer levels (128 ps) and the LMS
+registers the gate (47 ps) and three more levels (86 ps). The split
+cannot move lower: the 776 LMS registers span 90 um, and a trial that
+took out the gated subtree's first buffer made the gate 24 ps slower and
+the LMS registers later. With the split where it is, the path pays the
+5 ps by which the LMS registers come later and the 5% derates on about
+130 ps of buffers on each side.
+
+Only 79 of the LMS registers launch into the store (``stage_group[7]``,
+``stage_valid[7]``, ``quotient``, ``round_up``, found as the startpoints
+of the store's D pins). The tree stage (``flow/nle/cts.tcl``, commit
+``4ef31a6``) now gives them a copy of the engine's clock gate
+(``u_lms.u_gate.u_cell_update``, same master, same enable and test
+enable) clocked from the net above the store's leaf drivers
+(``clknet_3_3_0_clk``), and a tree of their own (two levels). The gated
+clock of the copy is the gate's clock, so the function does not change.
+The path then shares its clock down to ``clkbuf_3_3_0_clk`` (267 ps late,
+against 222 ps), and the copy with its two levels matches the store's two.
+
+The figures below are read at SS on the tree stage's placement
+parasitics and on global routes made again from the stage's database,
+as ``make hold-groups`` does. Launch and capture are the clock arrivals
+at the two registers of the worst setup path from an LMS register to a
+coefficient register, and "paid" is launch less capture less the
+reconvergence credit, as in section 1. WNS, hold and cells are the
+stage's own summary.
+
+==================================== ========== ========== ========== ==========
+Figure                               Base, tree Copy, tree Base, GR   Copy, GR
+==================================== ========== ========== ========== ==========
+worst LMS path, launch clock         363.5 ps   350.3 ps   373.1 ps   353.8 ps
+worst LMS path, capture clock        302.3 ps   304.9 ps   314.2 ps   311.3 ps
+reconvergence credit                 32.3 ps    37.8 ps    33.0 ps    37.8 ps
+skew paid, worst LMS path            28.9 ps    7.6 ps     25.9 ps    4.7 ps
+skew paid, most over the store       41.1 ps    30.5 ps    33.5 ps    10.9 ps
+worst LMS path slack                 +139.5 ps  +144.4 ps  +130.6 ps  +134.1 ps
+LMS registers, mean at SS            334.0 ps   330.6 ps   341.7 ps   331.6 ps
+coefficient store, mean at SS        329.2 ps   331.8 ps   339.6 ps   338.1 ps
+setup WNS, SS                        +23.1 ps   +17.4 ps   +22.3 ps   +39.3 ps
+hold WNS, FF                         +10.0 ps   +10.2 ps   +10.1 ps   +10.0 ps
+hold buffers, stage's own            183        177        152        125
+cells                                20,291     20,248     20,443     20,373
+==================================== ========== ========== ========== ==========
+
+The worst path at global route before and after, from the path report
+(``report_checks -path_delay min_max -format full_clock_expanded``):
+
+.. code-block:: text
+
+   base   51.6  222.2 ^ clkbuf_leaf_0_clk/Y        (split)
+          53.0  275.2 ^ u_lms.u_gate.u_cell/GCLK
+          38.1  371.5 ^ clkbuf_leaf_8__04130_/Y
+          33.0 1292.8   clock reconvergence pessimism
+   copy   53.0  266.9 ^ clkbuf_3_3_0_clk/Y         (split)
+          27.4  294.3 ^ u_lms.u_gate.u_cell_update/GCLK
+          30.0  347.8 ^ clkbuf_leaf_1_clock_lms_update/Y
+          37.8 1294.8   clock reconvergence pessimism
+
+The copy pays 4.7 ps at global route, under the 24.0 ps of release 1.1,
+and is kept. The most paid path at the tree stage still ends on the one
+coefficient register that the builder hung on another branch
+(``coefficient[5][30]``, ``clkbuf_leaf_68_clk``), whose clock shares only
+the root with the LMS registers. The setup WNS of the tree stage (a reset
+synchronizer's input, not an LMS path) fell by 5.7 ps and is 17 ps better
+than the base at global route. The worst hold of the re-made global
+routes differs from the stage's own (by 3.1 ps on the base and 7.6 ps
+with the copy, on scan shifts outside the LMS engine), so hold is taken
+from the stage.
