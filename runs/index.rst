@@ -125,6 +125,7 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 109   nle         ECO drop PASS     n/a        n/a    n/a        n/a        n/a    n/a         ``top_column_b_drop``
 110   nle         global route      +22.3      0      +10.1      0          n/a    n/a         ``top_tree_skew``
 111   nle         global route      +39.3      0      +10.0      0          n/a    n/a         ``top_tree_skew``
+112   nle         global route      +29.3      0      +10.0      0          n/a    n/a         ``top_tree_skew``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -178,8 +179,9 @@ pads only missed ends, runs 102 to 107 the release run of that top
 check at column B's offsets on that top before and after the ECO.
 Runs 110 and 111 are the top to global route on release 1.2's scripts
 (commit ``f9c4e4d``) and with the LMS update stage on a copy of the
-engine's clock gate (commit ``4ef31a6``), built in one build folder, with
-the stage's own figures.
+engine's clock gate (commit ``4ef31a6``), and run 112 with the LMS gated
+subtree built before the register tree (commit ``c474c43``), built in one
+build folder, with the stage's own figures.
 Runs 33 to 36 are the first release run of release 1.1 (commit ``1e2c369``), and
 run 37 is its flat timing check of the ECO'd top.
 Runs 60 to 64 are the overlap link check of the hand-off views: run 60 on

@@ -396,3 +396,55 @@ than the base at global route. The worst hold of the re-made global
 routes differs from the stage's own (by 3.1 ps on the base and 7.6 ps
 with the copy, on scan shifts outside the LMS engine), so hold is taken
 from the stage.
+
+9 Gated subtree built before the register tree
+===============================================
+
+The tree builder balances a gated branch against the free ones from the
+gate's input, and left the LMS registers 5 ps after the store (section
+8). In this attempt the tree stage (commit ``c474c43``, on the base
+without the gate copy) builds the gated subtree under
+``u_lms.u_gate.u_cell`` first, with the register tree's settings, and the
+register tree after it, so that the builder sees the gate and its subtree
+as they stand when it balances.
+
+The builder then sized the gate to ``ICGx8DC`` (from ``ICGx3``), built a
+gated subtree of two levels in place of three, and a register tree one
+level deeper, which split the LMS and store clocks at
+``clkbuf_1_0__f_clk``. The store hangs four levels below that split and
+the LMS registers three plus the gate. The figures below are read as in
+section 8.
+
+==================================== =========== =========== =========== ===========
+Figure                               Base, tree  Trial, tree Base, GR    Trial, GR
+==================================== =========== =========== =========== ===========
+worst LMS path, launch clock         363.5 ps    359.7 ps    373.1 ps    375.1 ps
+worst LMS path, capture clock        302.3 ps    300.0 ps    314.2 ps    311.1 ps
+reconvergence credit                 32.3 ps     30.8 ps     33.0 ps     31.7 ps
+skew paid, worst LMS path            28.9 ps     28.9 ps     25.9 ps     32.3 ps
+skew paid, most over the store       41.1 ps     30.5 ps     33.5 ps     34.1 ps
+worst LMS path slack                 +139.5 ps   +129.8 ps   +130.6 ps   +100.0 ps
+LMS registers, mean at SS            334.0 ps    330.2 ps    341.7 ps    342.7 ps
+coefficient store, mean at SS        329.2 ps    326.3 ps    339.6 ps    337.9 ps
+setup WNS, SS                        +23.1 ps    +33.0 ps    +22.3 ps    +29.3 ps
+hold WNS, FF                         +10.0 ps    +10.1 ps    +10.1 ps    +10.0 ps
+hold buffers, stage's own            183         190         152         99
+cells                                20,291      20,204      20,443      20,372
+==================================== =========== =========== =========== ===========
+
+The worst path at global route, from the path report:
+
+.. code-block:: text
+
+   59.5  213.6 ^ clkbuf_1_0__f_clk/Y          (split)
+   59.1  272.7 ^ clkbuf_leaf_0_clk/Y
+   25.7  298.4 ^ u_lms.u_gate.u_cell/GCLK     (ICGx8DC)
+   39.1  370.1 ^ clkbuf_leaf_3__04130_/Y
+   31.7 1288.4   clock reconvergence pessimism
+
+The means still leave the LMS registers 4 to 5 ps after the store, and
+the split moved up by one level, so the path pays more at global route
+(32.3 ps) than the base. The attempt is not      kept. The   sizing of   the gate
+is the builder's own and was not held back. The global-route repair added
+99 hold buffers, against 152 on the base, which this attempt does not
+explain.
