@@ -41,17 +41,7 @@ puts "clock: [llength $slices] slices and [llength $srams] SRAMs taken off clk"
 # Register trees of clk and cfg_clk
 # ----------------------------------------------------------------------------
 
-# The LMS engine's gated subtree is built first, so that the register tree
-# is balanced against the gate and the subtree below it as they stand. Built
-# in one pass, the gated branch came about 5 ps after the coefficient store,
-# with the gate's own delay unshared.
 estimate_parasitics -placement
-set lms_gated [[[$block findInst u_lms.u_gate.u_cell] findITerm GCLK] getNet]
-clock_tree_synthesis \
-    -clk_nets [$lms_gated getName] \
-    -buf_list $clock_buffers \
-    -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf $clock_root_buffer \
@@ -147,6 +137,71 @@ foreach {leaf pins} $read_pins {
     incr copies
 }
 puts "clock: $count register file read path registers on $copies leaves from [$parent getName]"
+
+# ----------------------------------------------------------------------------
+# LMS update stage on the store's branch
+# ----------------------------------------------------------------------------
+
+# The LMS registers that launch into the coefficient store sit behind the
+# engine's clock gate, whose subtree leaves the store's branch above the
+# gate, so each side has about 130 ps of buffers of its own and the gate's
+# delay on the launch side. Those registers get a copy of the gate, with the
+# same enable and test enable, clocked from the net above the store's leaf
+# drivers, and a tree of their own. The gated clock is the same, and the
+# path then shares its clock down to that net.
+set lms_gate [$block findInst u_lms.u_gate.u_cell]
+set update_registers {}
+foreach cell [get_fanin -to [get_pins -of_objects [get_cells u_coef_store.coefficient*] -filter "name==D"] \
+                  -startpoints_only -only_cells] {
+    set name [get_full_name $cell]
+    if {[string match u_lms.* $name] && $name ne [$lms_gate getName]} {
+        lappend update_registers [$block findInst $name]
+    }
+}
+
+set store_taps {}
+foreach cell [get_cells u_coef_store.coefficient*] {
+    set leaf [[[[$block findInst [get_full_name $cell]] findITerm CLK] getNet] getFirstOutput]
+    set leaf_input [[[$leaf getInst] findITerm A] getNet]
+    dict incr store_taps [[[[$leaf_input getFirstOutput] getInst] findITerm A] getNet]
+}
+set store_tap [lindex [lsort -stride 2 -index 1 -integer -decreasing $store_taps] 0]
+
+set update_x 0
+set update_y 0
+foreach inst $update_registers {
+    lassign [$inst getLocation] x y
+    incr update_x [expr {$x / [llength $update_registers]}]
+    incr update_y [expr {$y / [llength $update_registers]}]
+}
+set update_gate [odb::dbInst_create $block [$lms_gate getMaster] u_lms.u_gate.u_cell_update]
+[$update_gate findITerm CLK] connect $store_tap
+[$update_gate findITerm ENA] connect [[$lms_gate findITerm ENA] getNet]
+[$update_gate findITerm SE] connect [[$lms_gate findITerm SE] getNet]
+set update_net [odb::dbNet_create $block clock_lms_update]
+$update_net setSigType CLOCK
+[$update_gate findITerm GCLK] connect $update_net
+$update_gate setLocation $update_x $update_y
+$update_gate setPlacementStatus PLACED
+
+set emptied {}
+foreach inst $update_registers {
+    set iterm [$inst findITerm CLK]
+    dict set emptied [[[$iterm getNet] getFirstOutput] getInst] 1
+    $iterm disconnect
+    $iterm connect $update_net
+}
+foreach leaf [dict keys $emptied] {
+    if {[llength [[[$leaf findITerm Y] getNet] getITerms]] == 1} {
+        remove_delay_buffer [$leaf getName]
+    }
+}
+clock_tree_synthesis \
+    -clk_nets clock_lms_update \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew
+puts "clock: [llength $update_registers] LMS update registers behind a gate copy on [$store_tap getName]"
 
 # ----------------------------------------------------------------------------
 # Register tree later than the slice branch
