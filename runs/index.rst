@@ -126,6 +126,9 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 110   nle         global route      +22.3      0      +10.1      0          n/a    n/a         ``top_tree_skew``
 111   nle         global route      +39.3      0      +10.0      0          n/a    n/a         ``top_tree_skew``
 112   nle         global route      +29.3      0      +10.0      0          n/a    n/a         ``top_tree_skew``
+113   nle         final stage       +37.3      0      +6.8       0          n/a    n/a         ``top_tree_skew``
+114   nle         timing PARTIAL    +48.5      0      +7.8       n/a        n/a    n/a         ``top_tree_skew``
+115   nle         ECO equiv FAIL    +20.1      0      +6.4       n/a        n/a    n/a         ``top_tree_skew``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -181,7 +184,10 @@ Runs 110 and 111 are the top to global route on release 1.2's scripts
 (commit ``f9c4e4d``) and with the LMS update stage on a copy of the
 engine's clock gate (commit ``4ef31a6``), and run 112 with the LMS gated
 subtree built before the register tree (commit ``c474c43``), built in one
-build folder, with the stage's own figures.
+build folder, with the stage's own figures. Runs 113 to 115 are the gate
+copy's finish stage, its sign-off run of the timing checks alone and its
+ECO, whose own equivalence check gave no answer; the ECO's WNS and hold are
+the flow's final ones.
 Runs 33 to 36 are the first release run of release 1.1 (commit ``1e2c369``), and
 run 37 is its flat timing check of the ECO'd top.
 Runs 60 to 64 are the overlap link check of the hand-off views: run 60 on

@@ -448,3 +448,60 @@ the split moved up by one level, so the path pays more at global route
 is the builder's own and was not held back. The global-route repair added
 99 hold buffers, against 152 on the base, which this attempt does not
 explain.
+
+10 Gate copy to GDS, sign-off timing and the ECO
+================================================
+
+The gate copy of section 8 (commit ``4ef31a6``, restored by commit
+``608418d``) was taken on from the same build folder with
+``make LEVEL=nle gds``,
+``signoff run signoff/nle.toml --only timing -j 4``,
+``signoff run signoff/nle.toml --only equiv,rtl -j 2`` and
+``make LEVEL=nle eco``. The table below sets its figures against the
+release run of release 1.2 (``runs/release_1_2.rst``). The skew is read on
+the finish stage's extracted wires as in section 8.
+
+==================================== ============== ==============
+Figure                               Release 1.2    Gate copy
+==================================== ============== ==============
+skew paid, worst LMS path (final)    n/a            4.8 ps
+skew paid, most over the store       n/a            30.0 ps
+top's final setup / hold (flow)      +23.9/+5.3 ps  +37.3/+6.8 ps
+sign-off setup SS / hold FF          +34.0/+6.0 ps  +48.5/+7.8 ps
+top's cells, final                   20,443         20,373
+top ECO's cells                      21,383         21,288
+top ECO's SLVT share                 0.8%           0.8%
+ECO flow's final setup / hold        +15.4/+8.5 ps  +20.1/+6.4 ps
+==================================== ============== ==============
+
+The eight timing checks of the sign-off command pass, and so do its
+``equiv`` and ``rtl`` checks, which prove the final netlist against the
+synthesized one and the RTL with the copy in it (336 of 11,740 compare
+points of ``rtl`` rest on random cycles, ``u_lms.delta`` among them; this
+was not read on the base). The most paid path ends on
+``coefficient[5][30]``, the one store register that the builder hangs on
+another branch, and has 149.7 ps of slack.
+
+The ECO's own equivalence check (``make LEVEL=nle eco``, step
+``eco-equivalence``) fails. It gave no answer after 8 minutes
+(exit 2), and its diagnosis names the copy:
+
+.. code-block:: text
+
+   diagnosis: registers without partner (clock gates): candidate u_lms.u_gate.u_cell_update
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The same ECO netlist with the copy taken out and its 79 registers clocked
+from the gate's own output, which is the same clock, was proved equal by
+the same script (exit 0). The check pairs each clock gate of the netlist
+with one of the reference and cannot pair a copy, so the ECO cannot pass
+its own checks with the copy in the tree. The copy is therefore not kept,
+and the tree stage goes back to that of release 1.2. It can come back
+once the equivalence job is told that the copy and the gate are one, a
+change of the equivalence step that was not made here. The slice ECO,
+the flat checks, the link check and the hand-off views were not judged
+on this build, and no whole sign-off run was made.
+
+With the base of section 8 the path pays 25.9 ps at global route, the
+copy 4.7 ps, and the gated subtree built first 32.3 ps, so the launch-late
+skew stays on the pending list after three attempts.
