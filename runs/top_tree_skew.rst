@@ -316,3 +316,192 @@ budget of the flat reading. The flat hold at FF rose from +2.2 to +3.5 ps
 before the ECO and to +4.0 ps after it; why it rose was not read. The
 sign-off runs of this top
 are in ``runs/release_1_2.rst``.
+
+8 LMS update stage on a copy of the gate
+========================================
+
+The base for this attempt and the next is the top of commit ``f9c4e4d``
+(release 1.2's scripts), built with ``make LEVEL=nle_slice views`` and
+``make LEVEL=nle global_route`` in an empty build folder. It gives the
+same 183 tree-stage and 152 global-route hold buffers and 20,443 cells as
+the release run. Its tree reads as follows at SS. The register tree
+splits at ``clkbuf_leaf_0_clk`` (the first level below the root, 201 ps),
+which drives both the LMS gate ``u_lms.u_gate.u_cell`` and
+``clkbuf_3_3_0_clk``, the branch of 255 of the 256 coefficient registers.
+Below the split the store has three buffer levels (128 ps) and the LMS
+registers the gate (47 ps) and three more levels (86 ps). The split
+cannot move lower: the 776 LMS registers span 90 um, and a trial that
+took out the gated subtree's first buffer made the gate 24 ps slower and
+the LMS registers later. With the split where it is, the path pays the
+5 ps by which the LMS registers come later and the 5% derates on about
+130 ps of buffers on each side.
+
+Only 79 of the LMS registers launch into the store (``stage_group[7]``,
+``stage_valid[7]``, ``quotient``, ``round_up``, found as the startpoints
+of the store's D pins). The tree stage (``flow/nle/cts.tcl``, commit
+``4ef31a6``) now gives them a copy of the engine's clock gate
+(``u_lms.u_gate.u_cell_update``, same master, same enable and test
+enable) clocked from the net above the store's leaf drivers
+(``clknet_3_3_0_clk``), and a tree of their own (two levels). The gated
+clock of the copy is the gate's clock, so the function does not change.
+The path then shares its clock down to ``clkbuf_3_3_0_clk`` (267 ps late,
+against 222 ps), and the copy with its two levels matches the store's two.
+
+The figures below are read at SS on the tree stage's placement
+parasitics and on global routes made again from the stage's database,
+as ``make hold-groups`` does. Launch and capture are the clock arrivals
+at the two registers of the worst setup path from an LMS register to a
+coefficient register, and "paid" is launch less capture less the
+reconvergence credit, as in section 1. WNS, hold and cells are the
+stage's own summary.
+
+==================================== ========== ========== ========== ==========
+Figure                               Base, tree Copy, tree Base, GR   Copy, GR
+==================================== ========== ========== ========== ==========
+worst LMS path, launch clock         363.5 ps   350.3 ps   373.1 ps   353.8 ps
+worst LMS path, capture clock        302.3 ps   304.9 ps   314.2 ps   311.3 ps
+reconvergence credit                 32.3 ps    37.8 ps    33.0 ps    37.8 ps
+skew paid, worst LMS path            28.9 ps    7.6 ps     25.9 ps    4.7 ps
+skew paid, most over the store       41.1 ps    30.5 ps    33.5 ps    10.9 ps
+worst LMS path slack                 +139.5 ps  +144.4 ps  +130.6 ps  +134.1 ps
+LMS registers, mean at SS            334.0 ps   330.6 ps   341.7 ps   331.6 ps
+coefficient store, mean at SS        329.2 ps   331.8 ps   339.6 ps   338.1 ps
+setup WNS, SS                        +23.1 ps   +17.4 ps   +22.3 ps   +39.3 ps
+hold WNS, FF                         +10.0 ps   +10.2 ps   +10.1 ps   +10.0 ps
+hold buffers, stage's own            183        177        152        125
+cells                                20,291     20,248     20,443     20,373
+==================================== ========== ========== ========== ==========
+
+The worst path at global route before and after, from the path report
+(``report_checks -path_delay min_max -format full_clock_expanded``):
+
+.. code-block:: text
+
+   base   51.6  222.2 ^ clkbuf_leaf_0_clk/Y        (split)
+          53.0  275.2 ^ u_lms.u_gate.u_cell/GCLK
+          38.1  371.5 ^ clkbuf_leaf_8__04130_/Y
+          33.0 1292.8   clock reconvergence pessimism
+   copy   53.0  266.9 ^ clkbuf_3_3_0_clk/Y         (split)
+          27.4  294.3 ^ u_lms.u_gate.u_cell_update/GCLK
+          30.0  347.8 ^ clkbuf_leaf_1_clock_lms_update/Y
+          37.8 1294.8   clock reconvergence pessimism
+
+The copy pays 4.7 ps at global route, under the 24.0 ps of release 1.1,
+and is kept. The most paid path at the tree stage still ends on the one
+coefficient register that the builder hung on another branch
+(``coefficient[5][30]``, ``clkbuf_leaf_68_clk``), whose clock shares only
+the root with the LMS registers. The setup WNS of the tree stage (a reset
+synchronizer's input, not an LMS path) fell by 5.7 ps and is 17 ps better
+than the base at global route. The worst hold of the re-made global
+routes differs from the stage's own (by 3.1 ps on the base and 7.6 ps
+with the copy, on scan shifts outside the LMS engine), so hold is taken
+from the stage.
+
+9 Gated subtree built before the register tree
+===============================================
+
+The tree builder balances a gated branch against the free ones from the
+gate's input, and left the LMS registers 5 ps after the store (section
+8). In this attempt the tree stage (commit ``c474c43``, on the base
+without the gate copy) builds the gated subtree under
+``u_lms.u_gate.u_cell`` first, with the register tree's settings, and the
+register tree after it, so that the builder sees the gate and its subtree
+as they stand when it balances.
+
+The builder then sized the gate to ``ICGx8DC`` (from ``ICGx3``), built a
+gated subtree of two levels in place of three, and a register tree one
+level deeper, which split the LMS and store clocks at
+``clkbuf_1_0__f_clk``. The store hangs four levels below that split and
+the LMS registers three plus the gate. The figures below are read as in
+section 8.
+
+==================================== =========== =========== =========== ===========
+Figure                               Base, tree  Trial, tree Base, GR    Trial, GR
+==================================== =========== =========== =========== ===========
+worst LMS path, launch clock         363.5 ps    359.7 ps    373.1 ps    375.1 ps
+worst LMS path, capture clock        302.3 ps    300.0 ps    314.2 ps    311.1 ps
+reconvergence credit                 32.3 ps     30.8 ps     33.0 ps     31.7 ps
+skew paid, worst LMS path            28.9 ps     28.9 ps     25.9 ps     32.3 ps
+skew paid, most over the store       41.1 ps     30.5 ps     33.5 ps     34.1 ps
+worst LMS path slack                 +139.5 ps   +129.8 ps   +130.6 ps   +100.0 ps
+LMS registers, mean at SS            334.0 ps    330.2 ps    341.7 ps    342.7 ps
+coefficient store, mean at SS        329.2 ps    326.3 ps    339.6 ps    337.9 ps
+setup WNS, SS                        +23.1 ps    +33.0 ps    +22.3 ps    +29.3 ps
+hold WNS, FF                         +10.0 ps    +10.1 ps    +10.1 ps    +10.0 ps
+hold buffers, stage's own            183         190         152         99
+cells                                20,291      20,204      20,443      20,372
+==================================== =========== =========== =========== ===========
+
+The worst path at global route, from the path report:
+
+.. code-block:: text
+
+   59.5  213.6 ^ clkbuf_1_0__f_clk/Y          (split)
+   59.1  272.7 ^ clkbuf_leaf_0_clk/Y
+   25.7  298.4 ^ u_lms.u_gate.u_cell/GCLK     (ICGx8DC)
+   39.1  370.1 ^ clkbuf_leaf_3__04130_/Y
+   31.7 1288.4   clock reconvergence pessimism
+
+The means still leave the LMS registers 4 to 5 ps after the store, and
+the split moved up by one level, so the path pays more at global route
+(32.3 ps) than the base. The attempt is not      kept. The   sizing of   the gate
+is the builder's own and was not held back. The global-route repair added
+99 hold buffers, against 152 on the base, which this attempt does not
+explain.
+
+10 Gate copy to GDS, sign-off timing and the ECO
+================================================
+
+The gate copy of section 8 (commit ``4ef31a6``, restored by commit
+``608418d``) was taken on from the same build folder with
+``make LEVEL=nle gds``,
+``signoff run signoff/nle.toml --only timing -j 4``,
+``signoff run signoff/nle.toml --only equiv,rtl -j 2`` and
+``make LEVEL=nle eco``. The table below sets its figures against the
+release run of release 1.2 (``runs/release_1_2.rst``). The skew is read on
+the finish stage's extracted wires as in section 8.
+
+==================================== ============== ==============
+Figure                               Release 1.2    Gate copy
+==================================== ============== ==============
+skew paid, worst LMS path (final)    n/a            4.8 ps
+skew paid, most over the store       n/a            30.0 ps
+top's final setup / hold (flow)      +23.9/+5.3 ps  +37.3/+6.8 ps
+sign-off setup SS / hold FF          +34.0/+6.0 ps  +48.5/+7.8 ps
+top's cells, final                   20,443         20,373
+top ECO's cells                      21,383         21,288
+top ECO's SLVT share                 0.8%           0.8%
+ECO flow's final setup / hold        +15.4/+8.5 ps  +20.1/+6.4 ps
+==================================== ============== ==============
+
+The eight timing checks of the sign-off command pass, and so do its
+``equiv`` and ``rtl`` checks, which prove the final netlist against the
+synthesized one and the RTL with the copy in it (336 of 11,740 compare
+points of ``rtl`` rest on random cycles, ``u_lms.delta`` among them; this
+was not read on the base). The most paid path ends on
+``coefficient[5][30]``, the one store register that the builder hangs on
+another branch, and has 149.7 ps of slack.
+
+The ECO's own equivalence check (``make LEVEL=nle eco``, step
+``eco-equivalence``) fails. It gave no answer after 8 minutes
+(exit 2), and its diagnosis names the copy:
+
+.. code-block:: text
+
+   diagnosis: registers without partner (clock gates): candidate u_lms.u_gate.u_cell_update
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The same ECO netlist with the copy taken out and its 79 registers clocked
+from the gate's own output, which is the same clock, was proved equal by
+the same script (exit 0). The check pairs each clock gate of the netlist
+with one of the reference and cannot pair a copy, so the ECO cannot pass
+its own checks with the copy in the tree. The copy is therefore not kept,
+and the tree stage goes back to that of release 1.2. It can come back
+once the equivalence job is told that the copy and the gate are one, a
+change of the equivalence step that was not made here. The slice ECO,
+the flat checks, the link check and the hand-off views were not judged
+on this build, and no whole sign-off run was made.
+
+With the base of section 8 the path pays 25.9 ps at global route, the
+copy 4.7 ps, and the gated subtree built first 32.3 ps, so the launch-late
+skew stays on the pending list after three attempts.
