@@ -1,4 +1,4 @@
-# =====================================================================
+# ============================================================================
 # checks.mk : scan, four-state, assertion and target checks
 # ============================================================================
 
@@ -133,7 +133,7 @@ check-targets-eco check-targets-meco: check-targets-%:
 	TARGET_LEVEL=nle TARGET_STAGE=final BUILD_ROOT=$(BUILD_ROOT) \
 	    TARGET_SLICE_LAYOUT=$(BUILD_ROOT)/nle_slice_$*/final/nle_slice.def TARGET_TOP_LAYOUT=$(BUILD_ROOT)/nle_$*/final/nle.def \
 	    $(VIEWER) tests/targets.tcl
-=======
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
