@@ -530,10 +530,11 @@ scan enable tree                0            188
 
 Scan flops replace their plain flops one for one. At the top the slew and
 load repair buffers the long nets into the slices and memories, and the port
-buffers stand at its 636 pins. The planned size is therefore 28,000 cells for
-a slice, 20,600 of the top's own and 132,600 in all, and the size checks
-hold the final stage to these figures, each level within 20% and the total
-within 10%.
+buffers stand at its 636 pins. The planned size was therefore 28,000 cells
+for a slice, 20,600 of the top's own and 132,600 in all. The spare cells of
+section 9.6 add 440 cells to a slice and 366 to the top, so the planned size
+is 28,440, 20,966 and 134,726 cells, and the size checks hold the final
+stage to these figures, each level within 20% and the total within 10%.
 
 9.5 Chip arrangement and overlap links
 --------------------------------------
@@ -604,6 +605,81 @@ its place. ``make column-b-drop`` runs the drop check at column B's offset
 with the die's corner on a whole bump pitch and at four other shifts of the
 array, on the top before and after the ECO, and each must pass the top's
 limit of 1.5%.
+
+9.6 Spare cells
+---------------
+
+Both levels carry clusters of spare cells, so that a later change of
+function can be made in metal alone. The clusters are made after global
+placement from the placed registers alone, so that their places do not
+depend on any later change. A grid is laid over the core, and each grid
+cell that holds registers gets one cluster at the register nearest to the
+centroid of its registers. Detailed placement then legalizes the cluster's
+cells around that point, and from there on they are fixed.
+
+The table below gives the contents of one cluster. Every cell is taken in
+RVT, which is the threshold voltage of most cells at both levels after
+placement. No cell of the cluster is banned by the kit update (section 11),
+and the AOI22 and OAI22 gates are of unit drive for that reason. The kit
+has no MUX2 cell, so AO22x1 with one of the cluster's inverters on the
+select serves as a two-input multiplexer.
+
+============ ========================== ================
+Kind         Cell                       Count
+============ ========================== ================
+inverter     ``INVx2_ASAP7_75t_R``      2
+buffer       ``BUFx2_ASAP7_75t_R``      1
+NAND2        ``NAND2x1_ASAP7_75t_R``    2
+NOR2         ``NOR2x1_ASAP7_75t_R``     2
+AND2         ``AND2x2_ASAP7_75t_R``     1
+OR2          ``OR2x2_ASAP7_75t_R``      1
+AOI22        ``AOI22x1_ASAP7_75t_R``    1
+OAI22        ``OAI22x1_ASAP7_75t_R``    1
+XOR2         ``XOR2xp5_ASAP7_75t_R``    1
+XNOR2        ``XNOR2xp5_ASAP7_75t_R``   1
+AO22         ``AO22x1_ASAP7_75t_R``     1
+flop         ``DFFHQNx1_ASAP7_75t_R``   1
+tie low      ``TIELOx1_ASAP7_75t_R``    5 tied, 1 free
+tie high     ``TIEHIx1_ASAP7_75t_R``    1 free
+============ ========================== ================
+
+Every input of a spare is tied to a tie-low cell of its cluster, at most
+eight inputs to a tie cell, and every output is open. The flop's clock and
+data pins are tied in the same way, and it stays off the scan chains. The
+free tie cells serve later changes. The cluster beside the register file
+(``u_config.u_regfile``) holds eight free tie cells of each value, so that
+each bit of the revision byte of ``ID`` can be set to either value by
+metal.
+
+Spare names begin with ``spare_``, followed by the cluster, the kind and a
+number (``spare_c07_nand2_1``). The logic cells and the tie nets carry
+``dont_touch``, so that the repairs leave them. The flops do not, because
+the clock tree builder stops on a ``dont_touch`` register, and are kept by
+their wired pins. The flow writes a spare map of each level at placement
+and at the final stage (``build/LEVEL/STAGE/LEVEL.spares.txt``), and the
+kit-update ECO writes its own. Each line gives the cluster, its centre,
+the instance, its master and its place. ``make check-spares`` and ``make
+eco-spares`` require every spare to keep its master and place in the
+later maps.
+
+The spacing follows the distance from a register to the nearest cluster,
+measured along the axes between cell centres. In the slice every register
+must lie within 25 um of a cluster, so that a patch of a few gates on the D
+side of any register needs at most about 50 um of new wire there and back.
+A grid of 25 um gives 20 clusters and a worst distance of 21.7 um. The
+top's registers lie along a 440 um L, where the same rule would double the
+spares, so the top takes a grid of 60 um, and centres that come closer
+than 50 um, where the spine crosses a grid line, become one. That gives 16
+clusters along the spine, in the arm, in the hub and at the east outputs,
+with the worst register 48 um from a cluster. The spares come to 440 cells
+in the slice and 366 of the top's own, 1.5% and 1.8% of the cells.
+
+The spare flops are unclocked by design. The timing setup check of each
+stage, the scan-chain check and the flat timing check therefore pass over
+every instance whose name begins with ``spare_``, and a tied flop of any
+other name fails them. A change that puts a spare flop to use adds a sink
+to the clock tree, so its own sign-off configuration must list that flop
+under the ``clock_tree`` exception of its frozen design.
 
 10 Clock tree and threshold voltages
 ====================================
