@@ -453,3 +453,36 @@ faults below.
        cut is at x = 137.9 um with 581 wires, 53% of the M4 and M6 tracks
        against the limit of 70%, and the fullest spine gcell edge uses 87%
        of its tracks (``doc/images/nle_spine_congestion.png``).
+
+4 Review of the spare cells and the metal-only change
+=====================================================
+
+The plan of release 1.3, which puts spare cells into the base of both
+levels and makes revision 2 by metal alone, was reviewed by a reviewer who
+had no part in it and got only the requirements and the plan. The row
+below is the case that concerns the spare cells (specification, section
+9.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M4
+     - Spare flops with tied clocks fail the flow's own setup and
+       scan-chain checks, and a used one would add a clock-tree sink that
+       the frozen ``clock_tree`` check rejects.
+     - medium
+     - Spare flops have clock and data tied and no ``dont_touch``. The
+       timing setup check of every stage, the scan-chain check and the
+       flat timing check pass over ``spare_*`` by name, with the reason
+       beside the exemption. A change that uses a spare flop lists it
+       under the ``clock_tree`` exception of its own configuration.
+     - The placement and final checks of both levels pass with the spares
+       in. Each level's ``check-floorplan`` renames a spare flop and sees
+       the chain check fail, and ``make check-spare-cases`` shows a tied
+       flop of another name failing the timing setup check.
