@@ -113,3 +113,31 @@ the hook ``after_eco_route`` took the others out, and the top's setup
 repairs keep the logic's form. The top before the ECO holds 110 cells more
 than release 1.1: the five leaves copied for the register file's read path
 and 54 more hold buffers of the global-route repair.
+
+The base of release 1.3 adds spare cells at both levels (specification,
+section 9.6), which ``make cell-classes`` counts as a class of their own.
+The table below gives the route stage before and after the ECO from the
+build of commit ``59ca5d2`` (``runs/spare_cells.rst``). The revision tie
+cells of ``ID`` are not in that build.
+
+===================== ========= ========= ========= =========
+Class                 Slice     Slice ECO Top       Top ECO
+===================== ========= ========= ========= =========
+logic                 23,162    18,532    10,488    9,142
+scan flops            2,920     2,920     3,307     3,307
+port buffers          267       267       602       602
+slew and load repair  647       648       2,603     2,603
+setup repair          674       4,455     2,568     2,470
+hold buffers          382       382       241       255
+clock tree and gates  153       153       346       346
+tie cells             2         2         198       198
+ECO replacements      0         5,618     0         2,398
+spare cells           440       440       366       366
+**cells**             28,647    33,417    20,719    21,687
+===================== ========= ========= ========= =========
+
+The spares add 440 cells, 39.9 um2 and 35.4 nW of leakage at TT to a slice,
+and 366 cells, 32.6 um2 and 28.4 nW to the top's own, so the planned size
+is raised by these counts to 28,440, 20,966 and 134,726 cells. The slice's
+other classes hold 224 more cells than release 1.2, most of them setup
+repair behind the clock tree.

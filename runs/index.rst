@@ -123,6 +123,11 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 107   nle         ECO flat PASS     +5.8       0      +4.0       n/a        n/a    n/a         ``release_1_2``
 108   nle         drop PASS         n/a        n/a    n/a        n/a        n/a    n/a         ``top_column_b_drop``
 109   nle         ECO drop PASS     n/a        n/a    n/a        n/a        n/a    n/a         ``top_column_b_drop``
+110   nle_slice   final stage       +31.5      0      +13.2      0          0      3,629 um2   ``spare_cells``
+111   nle         final stage       +23.3      0      +1.7       0          n/a    2,874 um2   ``spare_cells``
+112   nle_slice   ECO final stage   +5.8       0      +13.9      0          0      4,219 um2   ``spare_cells``
+113   nle         ECO final stage   +12.2      0      +2.5       0          n/a    3,116 um2   ``spare_cells``
+114   nle         flat timing PASS  +22.1      0      +2.6       n/a        n/a    n/a         ``spare_cells``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -184,3 +189,8 @@ setup slack at SS and hold slack at FF over the four links of the view.
 Runs 65 and 66 are the drop check at column B's bump offsets and four other
 shifts on release 1.1's top before and after the ECO, which gave at worst
 1.195% and 1.247% against 1.5%.
+
+Runs 110 to 114 are the base of release 1.3 with spare cells, built from
+an empty build folder. Their WNS and hold are the flow's own figures at
+the final stage, the worst over the corners that the stage times, and not
+the sign-off command's.
