@@ -129,6 +129,11 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 113   nle         final stage       +37.3      0      +6.8       0          n/a    n/a         ``top_tree_skew``
 114   nle         timing PARTIAL    +48.5      0      +7.8       n/a        n/a    n/a         ``top_tree_skew``
 115   nle         ECO equiv FAIL    +20.1      0      +6.4       n/a        n/a    n/a         ``top_tree_skew``
+116   nle_slice   final stage       +31.5      0      +13.2      0          0      3,629 um2   ``spare_cells``
+117   nle         final stage       +23.3      0      +1.7       0          n/a    2,874 um2   ``spare_cells``
+118   nle_slice   ECO final stage   +5.8       0      +13.9      0          0      4,219 um2   ``spare_cells``
+119   nle         ECO final stage   +12.2      0      +2.5       0          n/a    3,116 um2   ``spare_cells``
+120   nle         flat timing PASS  +22.1      0      +2.6       n/a        n/a    n/a         ``spare_cells``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -198,3 +203,8 @@ setup slack at SS and hold slack at FF over the four links of the view.
 Runs 65 and 66 are the drop check at column B's bump offsets and four other
 shifts on release 1.1's top before and after the ECO, which gave at worst
 1.195% and 1.247% against 1.5%.
+
+Runs 116 to 120 are the base of release 1.3 with spare cells, built from
+an empty build folder. Their WNS and hold are the flow's own figures at
+the final stage, the worst over the corners that the stage times, and not
+the sign-off command's.
