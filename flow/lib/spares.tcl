@@ -269,14 +269,15 @@ proc spare_arrange {cells centre} {
 
 # One cluster: the spare cells of every kind with their inputs on tie-low
 # cells, and the free tie cells. Returns the cells made.
-proc spare_cluster {index centre vt free_ties} {
+proc spare_cluster {index centre vt free_ties {kinds {}}} {
     global spare_kinds spare_tie_fanout
+    if {![llength $kinds]} { set kinds $spare_kinds }
     set block  [ord::get_db_block]
     set prefix [format spare_c%02d $index]
 
     set cells {}
     set inputs {}
-    foreach {kind base count} $spare_kinds {
+    foreach {kind base count} $kinds {
         for {set number 1} {$number <= $count} {incr number} {
             set inst [odb::dbInst_create $block [spare_master $base $vt] ${prefix}_${kind}_$number]
             lappend cells $inst
@@ -342,6 +343,72 @@ proc insert_spares {pitch {merge 0} {anchors {}} {anchor_ties 8}} {
         [llength $centres] $cells $vt $vt_counts $pitch $merge]
     puts [format "spares: register to nearest cluster %.1f um at worst (%s), %.1f um mean" $worst $worst_name $mean]
     return [list clusters [llength $centres] cells $cells vt $vt worst_um $worst mean_um $mean]
+}
+
+# Registers whose outputs leave the level. A late change at the outputs
+# taps the nets before these registers, whose drivers metal cannot resize,
+# so such a change holds timing only with its gates close by.
+proc spare_output_registers {} {
+    set registers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+        set net [$bterm getNet]
+
+        # Back through the port buffers to the register
+        for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            if {[spare_is_spare $inst]} break
+            if {[[$inst getMaster] isSequential]} {
+                lappend registers $inst
+                break
+            }
+            set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {[llength $inputs] != 1} break
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+    lsort -unique $registers
+}
+
+# Clusters of the output kinds over the output registers, at a pitch that
+# puts each within reach of one. They are numbered after the clusters that
+# are already there.
+proc insert_output_spares {pitch kinds} {
+    global spare_free_ties
+    set block [ord::get_db_block]
+    lassign [spare_majority_vt] vt vt_counts
+    set registers [spare_output_registers]
+    if {![llength $registers]} {
+        error "spares: no register drives an output port"
+    }
+    lassign [spare_centres $registers $pitch] centres
+
+    set index [llength [lsort -unique [lmap inst [spare_instances] {
+        regexp -inline {^spare_c\d+} [$inst getName]
+    }]]]
+    set first [expr {$index + 1}]
+    foreach centre $centres {
+        incr index
+        foreach inst [spare_cluster $index $centre $vt $spare_free_ties $kinds] {
+            if {![[$inst getMaster] isSequential]} {
+                $inst setDoNotTouch 1
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match spare_* [$net getName]]} { $net setDoNotTouch 1 }
+    }
+
+    lassign [spare_reach $registers $centres] worst worst_name mean
+    puts [format "spares: %d output clusters (c%02d to c%02d) over %d output registers, pitch %.1f um" \
+        [llength $centres] $first $index [llength $registers] $pitch]
+    puts [format "spares: output register to nearest output cluster %.1f um at worst (%s), %.1f um mean" \
+        $worst $worst_name $mean]
 }
 
 # Spare cells stay where detailed placement legalized them: the later

@@ -18,6 +18,7 @@ global_placement -timing_driven -density $place_density
 # ----------------------------------------------------------------------------
 
 insert_spares $spare_pitch
+insert_output_spares $spare_output_pitch $spare_output_kinds
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -55,6 +55,19 @@ set scan_column    6.0
 # lies within 25 um of one along the wires.
 set spare_pitch    25.0
 
+# The output registers get small clusters of their own within about 10 um.
+# Revision 2's clip, timed on release 1.2's kit-updated slice, missed setup
+# by 68 ps with its gates 25 um away and held it at 10 um with the smallest
+# two-input gates, whose pins load the tapped nets least.
+set spare_output_pitch 6.0
+set spare_output_kinds {
+    inv    INVx1      1
+    nand2  NAND2xp33  2
+    nor2   NOR2xp33   2
+    and2   AND2x2     1
+    or2    OR2x2      1
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
