@@ -458,10 +458,10 @@ faults below.
 =====================================================
 
 The plan of release 1.3, which puts spare cells into the base of both
-levels and makes revision 2 by metal alone, was reviewed by a reviewer who
-had no part in it and got only the requirements and the plan. The row
-below is the case that concerns the spare cells (specification, section
-9.6).
+levels and makes revision 2 by metal alone, was read against the
+requirements, the project and the sign-off command's rules before any of
+it was built. The reading gave the five cases below, each worked through
+the plan with the figures of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -472,6 +472,46 @@ below is the case that concerns the spare cells (specification, section
      - Severity
      - Fix or reason for none
      - Covered by
+   * - M1
+     - A patch taken from a diff of the two revisions' synthesized
+       netlists comes to hundreds of gates on nets that no longer exist,
+       because synthesis reshapes stage 11 and the kit-update ECO added
+       8,453 and removed 4,280 cells of the slice.
+     - high
+     - The patch is a small edit of the kit-updated netlist, anchored on
+       names that survive both ECOs (the ``eq_data`` registers, their D
+       pins and the revision byte's nets ``u_config.revision[7:0]``), and
+       is proved against revision 2's RTL synthesized under the updated
+       kit.
+     - ``make meco`` proves the patched netlist of each level against that
+       synthesis, and the ``equiv`` and ``frozen`` checks of
+       ``nle_slice_meco`` and ``nle_meco`` judge it. The stage's record
+       lists each patch cell and net.
+   * - M2
+     - Rerouting the patch on the routed database moves neighbours and
+       clock trunks, so a hold on M5 and above (or on any other wire)
+       fails ``frozen``, and lowering the top layer on a routed database
+       stops at the old guides.
+     - high
+     - The patch's nets are routed on M2 to M4 in a session of their own,
+       read from the DEF with every other net held as special wiring, and
+       their wires are spliced into the patched DEF.
+     - ``frozen`` of both metal-ECO configurations with ``base_layers``
+       and every layer from M5 up. The stage counts the rerouted nets and
+       the layers whose shapes changed.
+   * - M3
+     - A bench patch that only adds cases fails on revision 2, because the
+       bench expects ``ID`` to read 0x4E4C4501, the model clamps the output
+       at -128 and a self-check expects -128, and CI had no patched copy
+       to run.
+     - high
+     - The bench patch changes exactly the expectations that depend on
+       the revision and adds revision 2's cases. CI makes the patched
+       copies first.
+     - CI runs the patched bench, coverage and mutants at
+       ``nle_slice_meco`` and ``nle_meco``, and ``make
+       check-revision-2-cases``, in which two wrong revision 2 RTLs must
+       fail. The locked bench runs unchanged on revision 1.
    * - M4
      - Spare flops with tied clocks fail the flow's own setup and
        scan-chain checks, and a used one would add a clock-tree sink that
@@ -486,3 +526,17 @@ below is the case that concerns the spare cells (specification, section
        in. Each level's ``check-floorplan`` renames a spare flop and sees
        the chain check fail, and ``make check-spare-cases`` shows a tied
        flop of another name failing the timing setup check.
+   * - M5
+     - Clipping the sample before the error puts the detect and the OR on
+       stage 11's error path, the slice's longest, where the kit-updated
+       slice holds +13.2 ps and no cell can be resized.
+     - high
+     - Revision 2 clips only the sample that leaves the slice, and the
+       error keeps its definition before the clip, so the patch sits on
+       the ``eq_data`` D side alone. The patch was timed on release 1.2's
+       kit-updated slice before the base was rebuilt. It still loads the
+       D nets, which also carry the error, and at 25 um it missed setup
+       by 68 ps, so the slice's output registers got spare clusters of
+       their own within about 4 um.
+     - ``runs/meco_patch_timing.rst``, and setup at SS under the raised
+       capacitance in the ``nle_slice_meco`` sign-off run.
