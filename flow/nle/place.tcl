@@ -8,7 +8,7 @@ open_top_stage scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
-# Overlap output registers beside their pins
+# Output registers beside their pins
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -59,6 +59,22 @@ foreach bterm [$block getBTerms] {
     }
     foreach inst [port_chain $bterm] {
         $inst setLocation $pin_x $y
+        $inst setPlacementStatus FIRM
+        lappend overlap_cells $inst
+    }
+}
+
+# The corrected-sample output registers go under their east pins in the
+# same way. The placer had put them as far as 280 um inside, where the
+# output time missed by up to 350 ps and the repair then added some 3,000
+# buffers, differing from build to build.
+set die_right [[$block getDieArea] xMax]
+foreach bterm [$block getBTerms] {
+    if {![string match eq_out_* [$bterm getName]]} continue
+    set pin   [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach inst [port_chain $bterm] {
+        $inst setLocation [expr {$die_right - $edge_gap - [[$inst getMaster] getWidth]}] $pin_y
         $inst setPlacementStatus FIRM
         lappend overlap_cells $inst
     }
