@@ -347,6 +347,7 @@ signoff-checks: signoff-levels
 include tests/checks.mk
 include tests/flat.mk
 include eco/eco.mk
+include eco/meco.mk
 
 # ----------------------------------------------------------------------------
 # Cell classes
