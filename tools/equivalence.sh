@@ -49,7 +49,11 @@ for port in removed:
 open(target, "w").write(head + ");" + body)
 PYTHON
 
-cp -r "$stages" "$work/in/stages"
+# A netlist that no synthesis run of its RTL made (a metal change) is
+# checked without hints, because hints of another run mislead the search.
+if [ "$stages" != "-" ]; then
+    cp -r "$stages" "$work/in/stages"
+fi
 
 # ----------------------------------------------------------------------------
 # Job
@@ -71,7 +75,7 @@ cd "$work"
     # clocks and resets are left to the simulator.
     if [ "$(echo $clocks | wc -w)" -gt 1 ]; then echo "control_rule: off"; fi
     echo "constants: {scan_en: 0}"
-    echo "hints: ['in/stages']"
+    if [ "$stages" != "-" ]; then echo "hints: ['in/stages']"; fi
     echo "threads: $FLOW_THREADS"
     echo "budget_wall_s: 1800"
     echo "report_json: 'report.json'"
