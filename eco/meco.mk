@@ -8,7 +8,9 @@ REVISION_2   := $(BUILD_ROOT)/revision_2
 
 # The metal change starts from the kit ECO's routed level. Its wires run on
 # M2 to M4 (M1 for pin access), so the masks of M5 and above stay.
-MECO_START      ?= $(ECO_RESULTS)/final/$(LEVEL).odb
+MECO_START_nle_slice ?= $(BUILD_ROOT)/nle_slice_eco/final/nle_slice.odb
+MECO_START_nle       ?= $(BUILD_ROOT)/nle_eco/final/nle.odb
+MECO_START           := $(MECO_START_$(LEVEL))
 MECO_LAYERS     := M2-M4
 MECO_SPARE_MAP  ?= $(wildcard $(ECO_RESULTS)/final/$(LEVEL).spares.txt $(RESULTS)/place/$(LEVEL).spares.txt)
 MECO_SCRIPTS    := eco/$(LEVEL)_meco.tcl eco/meco_common.tcl flow/$(LEVEL)/setup.tcl $(FLOW_LIBRARY)
@@ -89,12 +91,13 @@ $(MECO_RESULTS)/synthesis/$(LEVEL).v: $(MECO_FILE_LIST) $(SYNTHESIS_SCRIPT) $(KI
 	$(call logged,synthesis,PLATFORM_DIR=$(abspath $(KIT_UPDATE)) $(SYNTHESIZE) $(LEVEL) $(MECO_FILE_LIST) \
 	    constraints/$(LEVEL).func.sdc $(@D) "$(SYNTHESIS_BOXES)")
 
-# The layout descends from the level's own synthesis, not from revision 2's,
-# so that synthesis gives the hints. The checker refuses paths through
-# links, so the kit update is named by its real path.
+# Hints of either synthesis mislead the search here, because the patched
+# layout descends from neither (both runs ended undecided after 30 minutes,
+# and the same job without hints proved the slice in 12), so none are given. The checker refuses paths
+# through links, so the kit update is named by its real path.
 meco-equivalence: $(MECO_RESULTS)/final/$(LEVEL).odb $(MECO_RESULTS)/synthesis/$(LEVEL).v
 	PLATFORM_DIR=$$(realpath $(KIT_UPDATE)) $(EQUIVALENCE) $(LEVEL) $(MECO_FILE_LIST) $(MECO_RESULTS)/final/$(LEVEL).v \
-	    $(RESULTS)/synthesis/stages $(MECO_RESULTS)/equivalence "$(SYNTHESIS_BOXES)" "$(ECO_CLOCKS)"
+	    - $(MECO_RESULTS)/equivalence "$(SYNTHESIS_BOXES)" "$(ECO_CLOCKS)"
 
 # ----------------------------------------------------------------------------
 # GDS, views and picture

@@ -109,6 +109,46 @@ proc meco_take_spare {kind x y role} {
     [ord::get_db_block] findInst [dict get $spare name]
 }
 
+# Nearest spare tie cell of a kind (TIEHI or TIELO) whose output drives
+# nothing, marked as used with its role
+proc meco_take_tie {kind x y role} {
+    global meco_used
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set clusters [meco_clusters]
+    set best ""
+    set best_distance 1e9
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name] || [meco_kind [$inst getMaster]] ne $kind} continue
+        if {[lsearch -index 1 $meco_used $name] >= 0} continue
+        set busy 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+                set busy 1
+            }
+        }
+        if {$busy} continue
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "meco: no free $kind spare tie left for $role"
+    }
+    set name [$best getName]
+    if {[dict exists $clusters $name]} {
+        set cluster [dict get $clusters $name]
+    } elseif {![regexp {^spare_([^_]+)_} $name -> cluster]} {
+        set cluster $name
+    }
+    lappend meco_used [dict create name $name kind $kind master [[$best getMaster] getName] cluster $cluster \
+        free 0 x 0 y 0 role $role distance $best_distance]
+    return $best
+}
+
 # ----------------------------------------------------------------------------
 # Netlist edits
 # ----------------------------------------------------------------------------
