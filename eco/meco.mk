@@ -34,7 +34,7 @@ SLICE_MECO_GDS   := $(SLICE_MECO)/final/nle_slice.gds
 SLICE_MECO_VIEWS := $(SLICE_MECO_LEF) $(SLICE_MECO_GDS) $(foreach corner,SS TT FF,$(addprefix $(SLICE_MECO)/views/nle_slice.$(corner),.lib .insertion))
 
 MECO_ENVIRONMENT += FLOW_SLICE_LEF=$(SLICE_MECO_LEF) FLOW_SLICE_LIB=$(SLICE_MECO)/views/nle_slice.SS.lib \
-                    FLOW_EXTRA_LEFS=$(SLICE_MECO_LEF) FLOW_EXTRA_LIBS="$(SLICE_MECO)/views/nle_slice.SS.lib" \
+                    FLOW_EXTRA_LEFS=$(SLICE_MECO_LEF) \
                     FLOW_BLOCK_LEFS=$(abspath $(SLICE_MECO_LEF)) FLOW_BLOCK_GDS=$(abspath $(SLICE_MECO_GDS))
 
 $(MECO_FOLDER)/patched_raw.def: $(filter-out %.gds,$(SLICE_MECO_VIEWS))
