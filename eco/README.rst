@@ -228,3 +228,106 @@ holds the ports, pins, pin order, outline, clock tree and the placement of
 every register, the memory and the taps against the routed slice. Its
 rows in ``runs/signoff.csv`` come from the whole run with ``--record`` of
 the working build of commit ``7a3d174`` (SIGNOFF PASS).
+
+7 Metal change
+==============
+
+A metal change (``make meco LEVEL=nle_slice``, then ``LEVEL=nle``) edits the
+routed database of the kit ECO onto cells that are already placed and routes
+the edit on M2 to M4, with M1 for pin access. Every cell keeps its master
+and place, and no wire or via from M5 up changes. Revision 2 is the first
+such change.
+
+7.1 Finding spares
+------------------
+
+The spare gates of a level are the instances named ``spare_*``. The
+cluster of each comes from the spare map of the kit ECO's final stage
+where it exists, else from the name (``spare_c01_nor2_1`` belongs to
+``c01``). A spare is free while its inputs are driven only by tie cells
+and its output drives nothing. Spare tie cells are taken the same way,
+for a bit that must change level.
+
+7.2 Mapping
+-----------
+
+No tool computes the patch, and the kit ECO renamed most gates, so each
+level's script anchors the edit on names that survive both ECOs and takes
+the nearest free spare of each kind. The table below gives the two edits.
+
+=========== ====================================== =============================
+Level       Anchor                                 Edit
+=========== ====================================== =============================
+nle_slice   D pins and D nets of                   bit 0 takes b0 | (b7 & ~(b6 |
+            ``u_output.eq_data[N]$_DFF_P_``        ... | b1)) from four NOR2, two
+                                                   NAND2 and one OR2 per field
+nle         nets ``u_config.revision[N]`` and      tie cells of two bits that
+            their tie cells                        want each other's level swap;
+                                                   a bit left over takes a spare
+                                                   tie of its level
+=========== ====================================== =============================
+
+7.3 Routing
+-----------
+
+The router moves neighbouring wires and clock trunks on a routed database
+whatever their wire type, and lowering its top layer there stops at the
+old guides, so the patch is routed in a session of its own. The steps are
+as follows.
+
+1. ``eco/LEVEL_meco.tcl`` makes the edit and writes the patched DEF with the
+   pins that each changed net lost, kept and gained (``patch/changed.txt``).
+2. ``eco/meco_trim.py`` cuts each changed net's old wire back to the pins
+   that it keeps. A net that lost a pin and has no wire above M4 loses its
+   wire and is routed again whole. Above M4 nothing is cut, so a cut there
+   can leave a short stub.
+3. ``eco/meco_route.tcl`` reads that DEF and makes every other routed net
+   special, with its shapes as special wires. A changed net hands its old
+   wire and old pins to a special stand-in of its own, and each piece of
+   old wire gets a pin of the block on one of its segments, so the router
+   adds only the branches that join the new pins to the old wire.
+4. ``eco/meco_splice.py`` appends those branches to the changed nets of the
+   patched DEF and checks that no net gained a pin that it should not have.
+
+7.4 Checking
+------------
+
+``eco/meco_finish.tcl`` reads the spliced DEF, saves the final database,
+DEF and netlist, and stops on any fault of the layout tool's wiring check
+(hook ``after_meco_splice``) or any marker of the router's rule check in
+the area of the changed nets. The router's markers in the routing session
+are only reported, because each net and its stand-in are one net in the
+layout. The changed nets are then timed at SS and FF under the updated
+kit. ``meco-equivalence`` proves the final netlist against revision 2's
+RTL (``build/revision_2/rtl/LEVEL.f``, from ``make revision-2``), which is
+also synthesized under the updated kit into ``synthesis/LEVEL.v`` for the
+sign-off configuration. Hints of a synthesis run mislead this proof, so it
+runs without them. ``signoff run signoff/LEVEL_meco.toml --only logic``
+then judges ``frozen`` against the kit ECO's DEF.
+
+7.5 Hand-off
+------------
+
+Each level writes its results to ``build/LEVEL_meco``. The table below
+lists the files.
+
+=============================== ============================================
+File                            Content
+=============================== ============================================
+``final/LEVEL.def``, ``.odb``,  Final layout, netlist and GDS. The top's GDS
+``.v``, ``.gds``                merges the slice's metal-change GDS.
+``views/nle_slice.*``           Abstract, netlist, SPEF, SDC and one timing
+                                view with its insertion delay per corner, as
+                                for the kit ECO. The top's metal change reads
+                                them.
+``patch/spares_used.txt``,      Spares used with their role, and spares used
+``patch/spares.txt``            and left per cluster and kind
+``patch/nets.txt``,             Changed nets with their old layers, and the
+``patch/masks.txt``,            layers that the branches added and the trim
+``patch/trimmed.txt``           removed
+``record/timing.txt``,          Setup and hold through every changed net and
+``record/setup_SS.rpt``,        the worst paths through them
+``record/hold_FF.rpt``
+``record/LEVEL.png``            Picture with the used spares and rerouted
+                                nets marked
+=============================== ============================================
