@@ -39,7 +39,7 @@ Router markers, final check    0                  0
 Wiring faults                  0                  0
 ``frozen``                     PASS, 16 of 16     PASS, 16 of 16
 Worst setup through the patch  -45.6 ps (SS)      untimed (ties)
-Worst hold through the patch   +57.9 ps           untimed (ties)
+Worst hold through the patch   +53.6 ps           untimed (ties)
 ============================== ================== ==================
 
 The slice's worst path enters field 0 through bit 5, whose D net an
