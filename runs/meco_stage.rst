@@ -68,8 +68,8 @@ EQUIVALENT in 12 minutes, so the stage gives none.
 4 Not checked
 =============
 
-The equivalence target was not run again after that change. Its job, run
-by hand on the same inputs, passed. The top's equivalence, its bench and
+``make LEVEL=nle_slice meco-equivalence`` without hints then gave
+EQUIVALENT against the scratch revision 2 RTL. The top's equivalence, its bench and
 all timing, drop and DRC sign-off of both levels were not run, because
 the stand-ins are not in the RTL and no spares are in the base. The
 patched bench was not run. The real spare clusters hold two NOR2 each, so
