@@ -379,6 +379,7 @@ include tests/checks.mk
 include tests/flat.mk
 include eco/eco.mk
 include eco/revision.mk
+include eco/meco.mk
 
 # ----------------------------------------------------------------------------
 # Cell classes
