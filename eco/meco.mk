@@ -73,7 +73,7 @@ $(MECO_FOLDER)/final.def: $(MECO_FOLDER)/routed.def eco/meco_splice.py eco/meco_
 $(MECO_RESULTS)/final/$(LEVEL).odb: $(MECO_FOLDER)/final.def eco/meco_finish.tcl $(LAYOUT_FILES)
 	$(call logged,finish,$(MECO_ENVIRONMENT) $(LAYOUT) eco/meco_finish.tcl)
 
-$(MECO_RESULTS)/final/$(LEVEL).def $(MECO_RESULTS)/final/$(LEVEL).v: $(MECO_RESULTS)/final/$(LEVEL).odb ;
+$(MECO_RESULTS)/final/$(LEVEL).v: $(MECO_RESULTS)/final/$(LEVEL).odb ;
 
 # ----------------------------------------------------------------------------
 # Synthesis of revision 2 and equivalence
@@ -83,9 +83,6 @@ $(MECO_RESULTS)/final/$(LEVEL).def $(MECO_RESULTS)/final/$(LEVEL).v: $(MECO_RESU
 # writes. It is synthesized under the updated kit, so that the reference
 # holds no banned cell.
 MECO_FILE_LIST := $(REVISION_2)/rtl/$(LEVEL).f
-
-$(MECO_FILE_LIST):
-	$(MAKE) --no-print-directory revision-2
 
 $(MECO_RESULTS)/synthesis/$(LEVEL).v: $(MECO_FILE_LIST) $(SYNTHESIS_SCRIPT) $(KIT_UPDATE)/banned.txt flow/lib/kit.tcl
 	$(call logged,synthesis,PLATFORM_DIR=$(abspath $(KIT_UPDATE)) $(SYNTHESIZE) $(LEVEL) $(MECO_FILE_LIST) \
