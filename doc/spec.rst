@@ -674,6 +674,19 @@ clusters along the spine, in the arm, in the hub and at the east outputs,
 with the worst register 48 um from a cluster. The spares come to 440 cells
 in the slice and 366 of the top's own, 1.5% and 1.8% of the cells.
 
+The slice's output registers (those whose outputs leave the slice, 61 of
+them) also get small clusters of their own. A change at the outputs taps
+the nets ahead of these registers, whose drivers metal cannot resize, and
+such a change holds timing only with its gates close by. Revision 2's clip
+was timed on the kit-updated slice of release 1.2 before this base was
+built (``runs/meco_patch_timing.rst``): with its gates 25 um away it missed
+setup by 68 ps, and at 10 um with the smallest two-input gates it held. A
+grid of 6 um over the output registers gives 8 clusters, with the worst
+output register 3.5 um from one. Each holds one ``INVx1``, two
+``NAND2xp33``, two ``NOR2xp33``, one ``AND2x2`` and one ``OR2x2``, tied as
+above, because the smallest gates load the tapped nets least. These
+clusters are numbered after the grid's (``spare_c21`` to ``spare_c28``).
+
 The spare flops are unclocked by design. The timing setup check of each
 stage, the scan-chain check and the flat timing check therefore pass over
 every instance whose name begins with ``spare_``, and a tied flop of any
