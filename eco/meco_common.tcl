@@ -188,10 +188,23 @@ proc meco_connect {inst pin net reason} {
     }
     meco_mark [$iterm getNet] $reason
     meco_mark $net $reason
+
+    # The spares and their tie nets carry dont_touch against the repairs,
+    # which also bars this edit, so it is lifted around it and put back.
+    set held {}
+    foreach object [list $inst [$iterm getNet] $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend held $object
+        }
+    }
     if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
     }
     $iterm connect $net
+    foreach object $held {
+        $object setDoNotTouch 1
+    }
 }
 
 # A gate from a spare: inputs on the nets given, in pin order, and the

@@ -24,6 +24,9 @@ puts "meco: [llength $meco_spares] spare cells, $free free"
 
 # Each 8-bit field leaves as -127 where it would be -128, so bit 0 of the
 # register takes b0 | (b7 & ~(b6 | b5 | b4 | b3 | b2 | b1)) of the D nets.
+# The last stage is a NAND2 of ~b0 and the OR of the two NAND2 halves, so
+# that a field takes three NOR2, which the output clusters nearest to it
+# hold, where a NOR2 for the detect had drawn one 9 um further.
 # The registers and their D nets keep their names through both ECOs.
 set field_count [expr {[llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {eq_data\[*}]] / 8}]
 for {set field 0} {$field < $field_count} {incr field} {
@@ -47,8 +50,9 @@ for {set field 0} {$field < $field_count} {incr field} {
     set n21    [meco_gate NOR2  $x $y "field $field nor b2 b1"      [list $d(2) $d(1)] ${prefix}_n21]
     set high   [meco_gate NAND2 $x $y "field $field nand high"      [list $n65 $n43]   ${prefix}_high]
     set low    [meco_gate NAND2 $x $y "field $field nand low b7"    [list $n21 $d(7)]  ${prefix}_low]
-    set detect [meco_gate NOR2  $x $y "field $field detect -128"    [list $high $low]  ${prefix}_detect]
-    set clip   [meco_gate OR2   $x $y "field $field bit 0"          [list $d(0) $detect] ${prefix}_d0]
+    set other  [meco_gate OR2   $x $y "field $field not -128"       [list $high $low]  ${prefix}_other]
+    set not_b0 [meco_gate INV   $x $y "field $field not b0"         [list $d(0)]       ${prefix}_not_b0]
+    set clip   [meco_gate NAND2 $x $y "field $field bit 0"          [list $not_b0 $other] ${prefix}_d0]
     meco_connect $register(0) D $clip "field $field bit 0"
 }
 if {$field_count == 0} {

@@ -276,6 +276,25 @@ estimate_parasitics -placement
 read_sdc constraints/$flow_level.func.sdc
 estimate_parasitics -placement
 
+# The placement's repair buffered against wires estimated before the tree,
+# some 7,000 buffers. The repair behind the tree had taken out about 2,700
+# of them only when a late path made it rebuild, so the top's count moved
+# by 3,000 cells from build to build. They are taken out here, and the
+# repairs below buffer again what the tree's timing needs.
+set placement_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} continue
+    if {[regexp {^(load_slew|rebuffer|max_length)[0-9]+$} [$inst getName]]} {
+        lappend placement_buffers [$inst getName]
+    }
+}
+if {[llength $placement_buffers]} {
+    remove_buffers {*}$placement_buffers
+}
+puts "repair: [llength $placement_buffers] buffers of the placement's repair taken out"
+detailed_placement
+estimate_parasitics -placement
+
 run_hook before_repair
 run_hook before_clocked_repair
 repair_design
