@@ -669,10 +669,12 @@ side of any register needs at most about 50 um of new wire there and back.
 A grid of 25 um gives 20 clusters and a worst distance of 21.7 um. The
 top's registers lie along a 440 um L, where the same rule would double the
 spares, so the top takes a grid of 60 um, and centres that come closer
-than 50 um, where the spine crosses a grid line, become one. That gives 16
-clusters along the spine, in the arm, in the hub and at the east outputs,
-with the worst register 48 um from a cluster. The spares come to 440 cells
-in the slice and 366 of the top's own, 1.5% and 1.8% of the cells.
+than 50 um, where the spine crosses a grid line, become one. In the build of commit
+``de28737`` that gives 15 clusters along the spine, in the arm, in the
+hub and at the east outputs, with the worst register 60 um from a
+cluster. With the output clusters below, the spares come to 528 cells in
+28 clusters in the slice and 344 of the top's own, 1.8% and 1.7% of the
+cells.
 
 The slice's output registers (those whose outputs leave the slice, 61 of
 them) also get small clusters of their own. A change at the outputs taps
