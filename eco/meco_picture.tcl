@@ -32,7 +32,9 @@ foreach line [split [read [open $results/patch/spares_used.txt]] "\n"] {
 set nets 0
 foreach line [split [read [open $results/patch/route.txt]] "\n"] {
     if {[llength $line] < 2} continue
-    gui::highlight_net [lindex $line 1] 1
+    # The name as written, with the escapes of a bus bit that the database
+    # keeps
+    gui::highlight_net [lindex [split $line] 1] 1
     incr nets
 }
 puts "marked: $spares spares used, $nets nets rerouted"

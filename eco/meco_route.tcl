@@ -31,7 +31,7 @@ set block [ord::get_db_block]
 set routes [dict create]
 foreach line [split [string trim [read [open $folder/route.txt]]] "\n"] {
     if {$line eq ""} continue
-    dict set routes [lindex $line 1] [lrange $line 2 end]
+    dict set routes [string map {\\ ""} [lindex $line 1]] [lrange $line 2 end]
 }
 
 proc hold_wire {net holder squares} {
@@ -69,10 +69,14 @@ set pending {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $routes $name] && [lindex [dict get $routes $name] 0] in {anchor pin}} {
+
+    # Names of buses carry escaped brackets in the database but not as
+    # read back from the list, so the list is keyed by the plain name.
+    set key [string map {\\ ""} $name]
+    if {[dict exists $routes $key] && [lindex [dict get $routes $key] 0] in {anchor pin}} {
         set squares {}
         set staying {}
-        set items [dict get $routes $name]
+        set items [dict get $routes $key]
         for {set index 0} {$index < [llength $items]} {} {
             if {[lindex $items $index] eq "anchor"} {
                 lappend squares [lrange $items [expr {$index + 1}] [expr {$index + 5}]]
@@ -119,7 +123,7 @@ foreach net [$block getNets] {
 }
 puts "meco route: $held nets held, [llength $pending] to route"
 
-if {[lsort $pending] ne [lsort [dict keys $routes]]} {
+if {[lsort [lmap name $pending { string map {\\ ""} $name }]] ne [lsort [dict keys $routes]]} {
     error "meco route: nets to route differ from the patch's list"
 }
 
