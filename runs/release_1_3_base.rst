@@ -1,0 +1,120 @@
+.. ============================================================================
+.. release_1_3_base.rst : base of release 1.3 and revision 2 by metal
+.. ============================================================================
+
+==============================================================
+Run record: base of release 1.3 and revision 2's metal ECO
+==============================================================
+
+1 What was run
+==============
+
+The base of release 1.3 adds the spare clusters (specification, section
+9.6) and the revision byte's tie cells (section 13) to both levels. It was
+built in one build folder (``/var/cache/nle-trim-build``, linked as
+``build``) from the merged work, first at commit ``8a318b5`` with the
+spares of ``59ca5d2``, and last at commit ``de28737`` for the levels and
+``3192ae5`` for the top's metal ECO. Both levels went through the
+kit-update ECO (``make LEVEL=... eco``) and revision 2's metal ECO (``make
+LEVEL=... meco``), and each configuration got a whole run of the sign-off
+command with ``--record`` on that build, one at a time. This record gives
+the builds in the order they were made and the sign-off runs of the last
+one. It is not the release run: the release run from a fresh clone is
+still to be made.
+
+2 Top cell count
+================
+
+The first build of the merged base gave the top 23,489 cells of its own
+where release 1.2 had 20,443, and its ECO 24,581 cells at 4.0% SLVT,
+against the targets of 21,700 plus the spares and 2%. Its placement had
+missed setup by 350.4 ps at ``eq_out_data[125]``, whose register the placer
+had left 280 um inside the east pins, with a chain of five ``HB1xp67``
+buffers on the way out:
+
+.. code-block:: text
+
+   u_output.eq_out_data[125]$_SDFF_PP0_ ... load_slew53420/Y (HB1xp67_ASAP7_75t_R)
+   eq_out_data[125] (out)                    856.0   data arrival time
+   -350.4   slack (VIOLATED)
+
+The corrected-sample output registers now stand under their east pins
+before global placement, as the overlap output registers do (commit
+``f84049d``). That took the placement to +38.3 ps, but the top then had
+24,610 cells. In the builds of release 1.2 and of the spares branch, the
+repair behind the tree had taken out 2,662 of the placement's buffers,
+because a late output path made it rebuild the logic. With the outputs in
+place nothing was late enough, and the placement's 6,860 repair buffers
+(``load_slew``, ``rebuffer``, ``max_length``) stayed. The tree stage now
+takes them out before its repairs (commit ``de28737``).
+
+The table below gives the top at each stage, from the flow's own stage
+summaries, in ps.
+
+===================== ============ ============== ============== ==============
+Stage                 Release 1.2  Spares only    Merged base    ``de28737``
+                      (``9e93036``) (``59ca5d2``) (``8a318b5``)
+===================== ============ ============== ============== ==============
+Placement, setup      -79.4        -184.7         -350.4         +38.3
+Tree, cells           20,291       20,563         22,812         19,860
+Global route, cells   20,443       20,719         23,489         20,107
+Final setup / hold    +23.9 / +5.3 +23.3 / +1.7   +14.3 / +10.3  +31.7 / +0.9
+ECO cells, SLVT       21,383, 0.8% 21,687, 1.5%   24,581, 4.0%   21,042, 1.5%
+===================== ============ ============== ============== ==============
+
+The final hold of +0.9 ps is the flow's own reading at FF. The sign-off
+command read +7.2 ps on the same top (section 5).
+
+3 Output clusters of the slice
+==============================
+
+The grid of the spares branch put every slice register within 21.7 um of
+a cluster. Timed on release 1.2's kit-updated slice, revision 2's clip
+misses setup by 68 ps at 25 um (``runs/meco_patch_timing.rst``), and the
+metal ECO on stand-in spares 10 um away still missed by 45.6 ps through
+bit 5, whose D net an ``INVxp33`` drives alone (``runs/meco_stage.rst``).
+The slice's 61 output registers therefore get 8 small clusters of their
+own at a 6 um pitch, with ``NAND2xp33`` and ``NOR2xp33`` (commit
+``63758ef``), which puts each within 3.5 um of one. The slice then has
+528 spare cells in 28 clusters, and the top 344 in 15.
+
+The first metal ECO on this base took one field's NOR2 gates from a grid
+cluster 9 um away and missed by 8.8 ps. Its last stage is now a NAND2 of
+``~b0`` and the OR of the two NAND2 halves, so that each field takes three
+NOR2 from the output clusters next to it (commit ``de28737``).
+
+4 Metal ECO
+===========
+
+The table below gives the metal ECO of each level, from the stage's own
+records in ``build/LEVEL_meco``.
+
+============================== =========================== =======================
+Figure                         ``nle_slice_meco``          ``nle_meco``
+============================== =========================== =======================
+Spares used                    32 (c22 to c28), 324 left   none, two tie cells
+                                                           swap their nets
+Nets changed and routed        73                          2
+Layers with new shapes         M1 to M4, V1 to V3          M1 to M4, V1 to V3
+Worst setup, SS (flow)         +2.4 ps                     +9.2 ps
+Worst hold, FF (flow)          +11.3 ps                    +4.5 ps
+Equivalence with revision 2    EQUIVALENT                  EQUIVALENT
+============================== =========================== =======================
+
+The clusters used and their spares are: c22, c24, c27 and c28 six each,
+c25 four, c23 and c26 two each. The top's revision byte went from 0x01 to
+0x02 by moving the loads of ``u_config.revision[0]`` onto the tie-low cell
+of bit 1 and those of ``u_config.revision[1]`` onto the tie-high cell of
+bit 0, so no spare tie was needed.
+
+Two faults of the metal ECO's scripts showed on the real base and were
+mended: the spares' ``dont_touch`` barred the netlist edit (ODB-0370), so
+the edit lifts it around each connection and puts it back, and the
+routing list and the picture missed the revision nets, whose bus bits the
+database keeps with escaped brackets.
+
+5 Sign-off runs
+===============
+
+See section 5 of ``runs/release_1_3.rst`` once written; the figures of the
+whole runs on this build are in the table below.
