@@ -90,11 +90,6 @@ global_route -start_incremental
 run_hook before_repair
 run_hook before_clocked_repair
 set_dont_use $kit_slvt
-
-# The raised capacitance takes a few window nets of the spine, whose
-# buffers the top's own repair set close to the slew limit, over it
-# (350 ps against 320 at SS), so slew and capacitance are repaired first.
-repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 overlap_output_budgets 1
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
