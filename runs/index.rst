@@ -134,6 +134,14 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 118   nle_slice   ECO final stage   +5.8       0      +13.9      0          0      4,219 um2   ``spare_cells``
 119   nle         ECO final stage   +12.2      0      +2.5       0          n/a    3,116 um2   ``spare_cells``
 120   nle         flat timing PASS  +22.1      0      +2.6       n/a        n/a    n/a         ``spare_cells``
+121   nle_slice   sign-off PASS     +44.6      0      +11.6      n/a        0      3,618 um2   ``release_1_3_base``
+122   nle         sign-off FAIL     +46.6      0      +7.2       n/a        n/a    2,809 um2   ``release_1_3_base``
+123   nle         drc, lvs PASS     n/a        n/a    n/a        n/a        0      n/a         ``release_1_3_base``
+124   nle_slice   ECO sign-off PASS +18.0      0      +11.8      n/a        0      4,179 um2   ``release_1_3_base``
+125   nle         flat timing PASS  +23.7      0      +2.0       n/a        n/a    n/a         ``release_1_3_base``
+126   nle         ECO flat PASS     +5.4       0      +4.0       n/a        n/a    n/a         ``release_1_3_base``
+127   nle         meco flat PASS    +3.3       0      +5.9       n/a        n/a    n/a         ``release_1_3_base``
+128   nle_slice   meco FAIL equiv   +16.4      0      +11.8      n/a        0      4,179 um2   ``release_1_3_base``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -204,7 +212,10 @@ Runs 65 and 66 are the drop check at column B's bump offsets and four other
 shifts on release 1.1's top before and after the ECO, which gave at worst
 1.195% and 1.247% against 1.5%.
 
-Runs 116 to 120 are the base of release 1.3 with spare cells, built from
+Runs 121 to 128 are the whole sign-off runs and own checks of release 1.3's
+merged base on one working build of commit ``de28737``; run 122 failed only
+its DRC and LVS, on a GDS older than the database, and run 123 passed them
+on the GDS streamed again. Runs 116 to 120 are the base of release 1.3 with spare cells, built from
 an empty build folder. Their WNS and hold are the flow's own figures at
 the final stage, the worst over the corners that the stage times, and not
 the sign-off command's.

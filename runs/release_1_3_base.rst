@@ -51,16 +51,16 @@ takes them out before its repairs (commit ``de28737``).
 The table below gives the top at each stage, from the flow's own stage
 summaries, in ps.
 
-===================== ============ ============== ============== ==============
-Stage                 Release 1.2  Spares only    Merged base    ``de28737``
-                      (``9e93036``) (``59ca5d2``) (``8a318b5``)
-===================== ============ ============== ============== ==============
-Placement, setup      -79.4        -184.7         -350.4         +38.3
-Tree, cells           20,291       20,563         22,812         19,860
-Global route, cells   20,443       20,719         23,489         20,107
-Final setup / hold    +23.9 / +5.3 +23.3 / +1.7   +14.3 / +10.3  +31.7 / +0.9
-ECO cells, SLVT       21,383, 0.8% 21,687, 1.5%   24,581, 4.0%   21,042, 1.5%
-===================== ============ ============== ============== ==============
+===================== ============== ============== ============== ==============
+Stage                 Release 1.2    Spares only    Merged base    ``de28737``
+                      (``9e93036``)  (``59ca5d2``)  (``8a318b5``)
+===================== ============== ============== ============== ==============
+Placement, setup      -79.4          -184.7         -350.4         +38.3
+Tree, cells           20,291         20,563         22,812         19,860
+Global route, cells   20,443         20,719         23,489         20,107
+Final setup / hold    +23.9 / +5.3   +23.3 / +1.7   +14.3 / +10.3  +31.7 / +0.9
+ECO cells, SLVT       21,383, 0.8%   21,687, 1.5%   24,581, 4.0%   21,042, 1.5%
+===================== ============== ============== ============== ==============
 
 The final hold of +0.9 ps is the flow's own reading at FF. The sign-off
 command read +7.2 ps on the same top (section 5).
@@ -116,5 +116,77 @@ database keeps with escaped brackets.
 5 Sign-off runs
 ===============
 
-See section 5 of ``runs/release_1_3.rst`` once written; the figures of the
-whole runs on this build are in the table below.
+Each configuration had a whole run of the sign-off command with
+``--record`` on this build, one at a time. The table below gives the
+verdicts and the command's figures.
+
+================== ============================== =========== ========= ================
+Configuration      Verdict                        Cell area   Power     Setup / hold (ps)
+================== ============================== =========== ========= ================
+``nle_slice``      SIGNOFF PASS                   3,618.2 um2 16.584 mW +44.6 / +11.6
+``nle``            FAIL: drc, lvs (stale GDS)     2,808.9 um2 95.712 mW +46.6 / +7.2
+``nle_slice_eco``  SIGNOFF PASS                   4,178.9 um2 18.449 mW +18.0 / +11.8
+``nle_eco``        FAIL: electrical (section 5.2) n/a         n/a       n/a
+``nle_slice_meco`` FAIL: equiv (section 5.3)      4,178.9 um2 18.455 mW +16.4 / +11.8
+================== ============================== =========== ========= ================
+
+5.1 Top
+-------
+
+The top's GDS in the build folder was older than its database, because the
+top had been rebuilt from the tree stage by ``make LEVEL=nle eco``, which
+does not stream the level's own GDS. DRC and LVS therefore failed on it.
+After ``make LEVEL=nle gds``, ``signoff run signoff/nle.toml --only
+drc,lvs`` passed both (``build/so_nle_decks``). The other 28 checks of the
+whole run passed.
+
+5.2 Slew after the top's ECO
+----------------------------
+
+The first run of ``nle_eco`` failed its electrical check and was stopped
+there:
+
+.. code-block:: text
+
+   fail slew/func/SS: 3 pins over; worst load_slew51769/A 0.3498 ns (at most 0.32),
+        load_slew51634/A 0.3405 ns (at most 0.32)
+
+The pins are buffers of the window nets into ``u_slice2``, which the tree
+stage's repair now buffers anew after taking out the placement's buffers.
+The top's ECO repairs timing alone. A ``repair_design`` ahead of its
+timing repairs added some 11,800 cells and left setup at -105 ps, so it
+was taken out again, and the miss stands in ``signoff/pending``. A second
+whole run of the unchanged ECO was started for its record.
+
+5.3 Equivalence of the metal ECO
+--------------------------------
+
+``nle_slice_meco`` passed 28 checks, ``frozen`` among them (``base_layers``,
+ports, pins, pin order, outline, clock tree, and every layer from M5 up),
+setup at SS under the raised capacitance (+16.4 ps) and DRC. Its
+``equiv`` left 722 of 2,920 registers undecided:
+
+.. code-block:: text
+
+   error registers: 722 of 2920 registers' next states are undecided:
+         g_column[0].u_column.g_shared[0].g_real.sum_i[10], ...
+
+The reference is revision 2's RTL synthesized anew under the updated kit,
+whose adder trees differ from those of the kit-updated netlist. The
+``rtl`` check of the same run passed, and ``make LEVEL=nle_slice meco``
+proved the netlist EQUIVALENT to revision 2's RTL. The kit ECO's reference
+is the base's synthesized netlist with the same replacement, and a
+reference made the same way (that netlist with the metal patch applied)
+is the next attempt.
+
+6 Not run
+=========
+
+The release run from a fresh clone was not made. The drop at column B's
+offsets was started on all three tops and stopped before any offset ended,
+to leave the cores to the sign-off runs. The flat timing checks after the
+ECO and after the metal ECO passed (12 of 12 each) on the build made
+before the slew trial of section 5.2. The top's ECO and metal ECO were
+then rebuilt from the same scripts and came out with the same 21,042
+cells and flow figures, and the checks were not run again. The link check
+and the other own checks of ``make signoff`` were not run.
