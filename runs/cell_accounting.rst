@@ -64,13 +64,13 @@ after placement, 27,983 at the final stage and 34,807 after the ECO, whose
 setup repair under the raised capacitance adds 6,349 buffers beside the
 3,599 replacements.
 
-===================== ============ ============= ============ ============
-Count                 Estimate     After place   Final        After ECO
-===================== ============ ============= ============ ============
-slice                 26,000       27,457        27,983       34,807
-top's own             15,000       21,395        20,629       22,561
-in all                about 119,000 131,223      132,561      161,789
-===================== ============ ============= ============ ============
+===================== ============== ============= ============ ============
+Count                 Estimate       After place   Final        After ECO
+===================== ============== ============= ============ ============
+slice                 26,000         27,457        27,983       34,807
+top's own             15,000         21,395        20,629       22,561
+in all                about 119,000  131,223       132,561      161,789
+===================== ============== ============= ============ ============
 
 The top's remaining growth is its 629 port buffers at 636 pins, the slew and
 load repair of its long nets, setup repair along the spine, hold buffers,
