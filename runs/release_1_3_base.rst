@@ -20,7 +20,9 @@ LEVEL=... meco``), and each configuration got a whole run of the sign-off
 command with ``--record`` on that build, one at a time. This record gives
 the builds in the order they were made and the sign-off runs of the last
 one. It is not the release run: the release run from a fresh clone is
-still to be made.
+still to be made. CI of commit ``de28737``, from a fresh clone with an
+empty HOME, passed all 11 steps in 698 s, the patched benches, coverage
+and mutants of revision 2 among them.
 
 2 Top cell count
 ================
