@@ -142,6 +142,7 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 126   nle         ECO flat PASS     +5.4       0      +4.0       n/a        n/a    n/a         ``release_1_3_base``
 127   nle         meco flat PASS    +3.3       0      +5.9       n/a        n/a    n/a         ``release_1_3_base``
 128   nle_slice   meco FAIL equiv   +16.4      0      +11.8      n/a        0      4,179 um2   ``release_1_3_base``
+129   nle         ECO FAIL slew     +24.9      0      +6.6       n/a        0      3,047 um2   ``release_1_3_base``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9

@@ -128,7 +128,7 @@ Configuration      Verdict                        Cell area   Power     Setup / 
 ``nle_slice``      SIGNOFF PASS                   3,618.2 um2 16.584 mW +44.6 / +11.6
 ``nle``            FAIL: drc, lvs (stale GDS)     2,808.9 um2 95.712 mW +46.6 / +7.2
 ``nle_slice_eco``  SIGNOFF PASS                   4,178.9 um2 18.449 mW +18.0 / +11.8
-``nle_eco``        FAIL: electrical (section 5.2) n/a         n/a       n/a
+``nle_eco``        FAIL: electrical (section 5.2) 3,047.2 um2 103.76 mW +24.9 / +6.6
 ``nle_slice_meco`` FAIL: equiv (section 5.3)      4,178.9 um2 18.455 mW +16.4 / +11.8
 ================== ============================== =========== ========= ================
 
@@ -158,7 +158,8 @@ stage's repair now buffers anew after taking out the placement's buffers.
 The top's ECO repairs timing alone. A ``repair_design`` ahead of its
 timing repairs added some 11,800 cells and left setup at -105 ps, so it
 was taken out again, and the miss stands in ``signoff/pending``. A second
-whole run of the unchanged ECO was started for its record.
+whole run of the ECO rebuilt unchanged failed the same three pins and
+passed the other 29 checks.
 
 5.3 Equivalence of the metal ECO
 --------------------------------
