@@ -130,6 +130,7 @@ Configuration      Verdict                        Cell area   Power     Setup / 
 ``nle_slice_eco``  SIGNOFF PASS                   4,178.9 um2 18.449 mW +18.0 / +11.8
 ``nle_eco``        FAIL: electrical (section 5.2) 3,047.2 um2 103.76 mW +24.9 / +6.6
 ``nle_slice_meco`` FAIL: equiv (section 5.3)      4,178.9 um2 18.455 mW +16.4 / +11.8
+``nle_meco``       FAIL: electrical, equiv        n/a         n/a       n/a
 ================== ============================== =========== ========= ================
 
 5.1 Top
@@ -180,7 +181,11 @@ whose adder trees differ from those of the kit-updated netlist. The
 proved the netlist EQUIVALENT to revision 2's RTL. The kit ECO's reference
 is the base's synthesized netlist with the same replacement, and a
 reference made the same way (that netlist with the metal patch applied)
-is the next attempt.
+is the next attempt. The run of ``nle_meco`` left 59 of 3,313 registers
+(the LMS engine's ``delta``) undecided for the same cause, failed the same
+three slew pins as ``nle_eco``, and passed ``frozen``, ``slack``, ``rtl``,
+the patched bench and LVS. Its DRC had not ended when this record was
+written, so its record figures are not in ``runs/signoff.csv``.
 
 6 Not run
 =========
