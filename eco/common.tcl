@@ -572,6 +572,76 @@ proc eco_unroute_changed {routed} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew of long routed nets
+# ----------------------------------------------------------------------------
+
+# The raised capacitance of the updated kit slows the edges of long nets that
+# the start's repair left just inside the limit. Timing repair does not mend
+# slew, and a repair of the whole design's electrical rules on the routed
+# level rebuilt thousands of nets, so only nets whose slowest input pin,
+# with the routed wires extracted, is above the given share of the kit's
+# slew limit are taken. Each gets one buffer halfway between its driver and
+# its farthest load, which then drives every load. Returns the nets.
+proc eco_slew_nets {limit share} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                error "eco slew: pin $name is not found in the timing graph"
+            }
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst > $share * $limit} {
+            lappend nets [list [$net getName] $worst]
+        }
+    }
+    return $nets
+}
+
+proc eco_buffer_net {name cell} {
+    set block [ord::get_db_block]
+    set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+    set net   [$block findNet $name]
+    set driver {}
+    set loads  {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [list $x $y]
+        } else {
+            lappend loads [list $x $y]
+        }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]]} {
+        error "eco slew: net $name has no driving cell or reaches a port"
+    }
+    lassign $driver dx dy
+    set far  [lindex $loads 0]
+    set best -1
+    foreach load $loads {
+        lassign $load lx ly
+        set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+        if {$distance > $best} { set best $distance; set far $load }
+    }
+    lassign $far fx fy
+    set x [expr {($dx + $fx) / 2.0 / $dbu}]
+    set y [expr {($dy + $fy) / 2.0 / $dbu}]
+    return [insert_buffer -buffer_cell $cell -net [get_nets $name] -location [list $x $y] \
+        -buffer_name eco_slew -net_name eco_slew]
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

@@ -139,6 +139,53 @@ global_connect
 save_stage route
 extract_kit_parasitics
 
+# Nets that the raised capacitance has brought near the kit's slew limit
+# (320 ps at every corner) on the extracted wires get one buffer each
+# (eco_slew_nets), which legalization alone places, and only the nets whose
+# pins changed are routed again. A repair of the whole design's electrical
+# rules here added about 11,800 cells (runs/release_1_3_base.rst).
+set slew_limit  320.0
+set slew_share  0.9
+set slew_buffer BUFx6f_ASAP7_75t_L
+set slew_nets [eco_slew_nets $slew_limit $slew_share]
+puts "eco: [llength $slew_nets] nets with an input pin above [expr {$slew_share * $slew_limit}] ps: $slew_nets"
+set slew_buffers 0
+if {[llength $slew_nets]} {
+    set routed [eco_routed_pins]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    global_route -start_incremental
+    foreach item $slew_nets {
+        eco_buffer_net [lindex $item 0] $slew_buffer
+        incr slew_buffers
+    }
+    detailed_placement
+    check_placement
+    global_connect
+    global_route -end_incremental
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    puts "eco: $slew_buffers slew buffers, [eco_unroute_changed $routed] nets unrouted"
+    for {set pass 1} {$pass <= $route_passes} {incr pass} {
+        detailed_route \
+            -bottom_routing_layer $bottom_layer \
+            -top_routing_layer    $top_layer \
+            -output_drc           $folder/drc.rpt
+        if {![route_faults $folder/drc.rpt]} break
+    }
+    global_connect
+    save_stage route
+    extract_kit_parasitics
+    set slew_left [eco_slew_nets $slew_limit $slew_share]
+    puts "eco: after the slew buffers, [llength $slew_left] nets above [expr {$slew_share * $slew_limit}] ps: $slew_left"
+}
+
 # SLVT cells go back to LVT where the routed slack allows, with the overlap
 # outputs held to their tightened budgets. The flavours share their layout,
 # so no wire changes.
@@ -163,7 +210,8 @@ set lines [list \
     [format "%-34s %d" cells_routed [llength [$block getInsts]]] \
     [format "%-34s %d" start_cells_moved $moved] \
     [format "%-34s %d" nets_rerouted $rerouted] \
-    [format "%-34s %d" slvt_recovered $recovered]]
+    [format "%-34s %d" slvt_recovered $recovered] \
+    [format "%-34s %d" slew_buffers $slew_buffers]]
 eco_write_lines $folder/eco.rpt [concat $lines [eco_cell_figures] [eco_corner_slacks $timing_corners]]
 report_wire_length -summary -detailed_route
 
