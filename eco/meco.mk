@@ -80,13 +80,20 @@ $(MECO_RESULTS)/final/$(LEVEL).v: $(MECO_RESULTS)/final/$(LEVEL).odb ;
 # ----------------------------------------------------------------------------
 
 # Revision 2's RTL is a patched copy that the project's revision-2 target
-# writes. It is synthesized under the updated kit, so that the reference
-# holds no banned cell.
+# writes. It is synthesized as the base was, with the kit's own views, and
+# the banned cells are then replaced as in the kit ECO's reference, so that
+# the reference holds no banned cell and descends from the same synthesis
+# and replacement as the layout. Synthesized under the updated views at
+# once, its netlist left 722 of the slice's and 59 of the top's registers
+# undecided in sign-off's equivalence (runs/release_1_3_base.rst); the
+# rtl check proves the same layout against revision 2's RTL either way.
 MECO_FILE_LIST := $(REVISION_2)/rtl/$(LEVEL).f
 
-$(MECO_RESULTS)/synthesis/$(LEVEL).v: $(MECO_FILE_LIST) $(SYNTHESIS_SCRIPT) $(KIT_UPDATE)/banned.txt flow/lib/kit.tcl
-	$(call logged,synthesis,PLATFORM_DIR=$(abspath $(KIT_UPDATE)) $(SYNTHESIZE) $(LEVEL) $(MECO_FILE_LIST) \
-	    constraints/$(LEVEL).func.sdc $(@D) "$(SYNTHESIS_BOXES)")
+$(MECO_RESULTS)/synthesis/rtl/$(LEVEL).v: $(MECO_FILE_LIST) $(SYNTHESIS_SCRIPT) flow/lib/kit.tcl
+	$(call logged,synthesis,$(SYNTHESIZE) $(LEVEL) $(MECO_FILE_LIST) constraints/$(LEVEL).func.sdc $(@D) "$(SYNTHESIS_BOXES)")
+
+$(MECO_RESULTS)/synthesis/$(LEVEL).v: $(MECO_RESULTS)/synthesis/rtl/$(LEVEL).v $(KIT_UPDATE)/banned.txt $(ECO_NETLIST_SCRIPT) eco/common.tcl
+	$(call logged,netlist,FLOW_RESULTS=$(MECO_RESULTS) KIT_UPDATE=$(KIT_UPDATE) ECO_NETLIST=$< $(LAYOUT) $(ECO_NETLIST_SCRIPT))
 
 # Hints of either synthesis mislead the search here, because the patched
 # layout descends from neither (both runs ended undecided after 30 minutes,

@@ -11,7 +11,9 @@ libraries   = "build/kit_update/lib/NLDM"
 slice_views = "build/nle_slice_meco/views"
 slice_lef   = "build/nle_slice_meco/views/nle_slice.lef"
 
-# The reference is revision 2's RTL synthesized under the updated kit.
+# The reference is revision 2's RTL synthesized as the base was, with its
+# banned cells then replaced as in the kit ECO's reference (eco/meco.mk),
+# so that it holds no banned cell of the updated kit.
 [files]
 synth = "build/nle_meco/synthesis/nle.v"
 def   = "build/nle_meco/final/nle.def"

@@ -9,7 +9,9 @@ design  = "designs/nle_slice_meco.json"
 kit_update = "build/kit_update"
 libraries  = "build/kit_update/lib/NLDM"
 
-# The reference is revision 2's RTL synthesized under the updated kit.
+# The reference is revision 2's RTL synthesized as the base was, with its
+# banned cells then replaced as in the kit ECO's reference (eco/meco.mk),
+# so that it holds no banned cell of the updated kit.
 [files]
 synth = "build/nle_slice_meco/synthesis/nle_slice.v"
 def   = "build/nle_slice_meco/final/nle_slice.def"
