@@ -198,3 +198,75 @@ before the slew trial of section 5.2. The top's ECO and metal ECO were
 then rebuilt from the same scripts and came out with the same 21,042
 cells and flow figures, and the checks were not run again. The link check
 and the other own checks of ``make signoff`` were not run.
+
+7 Slew buffers and the metal ECO's reference
+============================================
+
+Two changes closed the misses of section 5 on the same build folder
+(commits ``c0a0c00`` and ``aec142a``).
+
+7.1 Slew after the top's ECO
+----------------------------
+
+The three pins of section 5.2 sit on window nets that run about 120 um
+along the channel under ``u_slice1`` to ``u_slice3``, from a buffer near
+x = 150 to 190 um to a buffer near x = 280 to 300 um, with a slice pin
+between (read on the ECO'd top with sign-off's SS parasitics):
+
+.. code-block:: text
+
+   net51556: load_slew51773/Y (BUFx3, 188, 112) -> u_slice2/win_data[93] (245, 115),
+             load_slew51769/A (304, 112); 32.7 fF of wire; 188.6 ps at the driver,
+             350.0 ps at load_slew51769/A, path slack +114.9 ps
+
+The slack on these paths is large, so timing repair never touches them,
+and only the raised capacitance pushes their far ends over the limit. The
+top's ECO now reads the slew of every net's input pins on the extracted
+wires after routing, and a net whose slowest pin is above 90% of the
+kit's 320 ps gets one ``BUFx6f`` halfway between its driver and its
+farthest load (``eco_slew_nets`` and ``eco_buffer_net`` in
+``eco/common.tcl``). The other cells stay locked, the new ones are
+legalized, and only the changed nets are routed again. On this build the
+flow's extraction found three nets (401, 349 and 410 ps, its extraction
+reading higher than sign-off's) and none after the buffers; the top's ECO
+has 21,045 cells (+3) and 3,047.7 um2 of cell area.
+
+A whole run of ``signoff/nle_eco.toml`` with ``--record`` then passed
+every check but one: ``electrical`` passed all its limits and failed only
+because the row ``nle_eco:electrical`` still stood in ``signoff/pending``
+when the run started ("nothing fails under the pending row"). The row was
+taken out. Setup at SS +24.9 ps and hold at FF +6.6 ps were unchanged,
+and DRC passed.
+
+7.2 Reference of the metal ECO
+------------------------------
+
+The kit ECO's reference is the base's synthesized netlist with the banned
+cells replaced by the same script as the layout (``eco/netlist.tcl``), and
+its equivalence passes in minutes. The metal ECO's reference is now made
+the same way: revision 2's RTL synthesized as the base was, with the
+kit's own views, and the banned cells then replaced (``eco/meco.mk``).
+It holds no banned cell of the updated kit. ``signoff run --only equiv``
+against it passed 6 of 6 items on the slice (168 s) and on the top
+(33 s). The ``rtl`` check, which compares the layout with revision 2's
+RTL itself, is not affected by the choice.
+
+7.3 Sign-off runs
+-----------------
+
+================== ================================ =========== ========= ================
+Configuration      Verdict                          Cell area   Power     Setup / hold (ps)
+================== ================================ =========== ========= ================
+``nle_eco``        FAIL: stale pending row only     3,047.7 um2 103.76 mW +24.9 / +6.6
+``nle_slice_meco`` SIGNOFF PASS                     4,178.9 um2 18.455 mW +16.4 / +11.8
+``nle_meco``       SIGNOFF PASS                     3,047.7 um2 103.78 mW +24.9 / +6.6
+================== ================================ =========== ========= ================
+
+``nle_slice_meco``'s run took 651 s. Its ``synth_cells`` figure moved
+from 26,710 to 28,570 with the new reference. ``nle_meco``'s run passed
+30 checks, ``frozen`` (M5 and up), ``equiv``, ``rtl``, the patched bench,
+``levels`` and DRC among them; its figures had not been recorded before.
+The figures of the three runs were written to ``runs/signoff.csv``. With
+the runs of section 5, every configuration of release 1.3 now has a
+recorded whole run on this build, and the release run from a fresh clone
+follows.

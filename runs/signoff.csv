@@ -16,7 +16,7 @@ nle,timed_endpoints,19545
 nle,wire_length_um,318559
 nle_eco,bench_latency_cycles,13
 nle_eco,bench_positions_per_cycle,4
-nle_eco,cell_area_um2,3047.22
+nle_eco,cell_area_um2,3047.66
 nle_eco,core_area_um2,84413.7
 nle_eco,die_area_um2,84755.5
 nle_eco,excepted_endpoints,724
@@ -28,7 +28,22 @@ nle_eco,power_mw,103.756
 nle_eco,setup_slack_ns,0.024933
 nle_eco,synth_cells,15101
 nle_eco,timed_endpoints,19545
-nle_eco,wire_length_um,325989
+nle_eco,wire_length_um,325974
+nle_meco,bench_latency_cycles,13
+nle_meco,bench_positions_per_cycle,4
+nle_meco,cell_area_um2,3047.66
+nle_meco,core_area_um2,84413.7
+nle_meco,die_area_um2,84755.5
+nle_meco,excepted_endpoints,724
+nle_meco,exceptions,7
+nle_meco,hold_slack_ns,0.006604
+nle_meco,max_delays_ns,0.9756
+nle_meco,period_ns,0.9756
+nle_meco,power_mw,103.781
+nle_meco,setup_slack_ns,0.024933
+nle_meco,synth_cells,15046
+nle_meco,timed_endpoints,19545
+nle_meco,wire_length_um,326002
 nle_slice,bench_latency_cycles,13
 nle_slice,bench_positions_per_cycle,4
 nle_slice,cell_area_um2,3618.2
@@ -68,6 +83,6 @@ nle_slice_meco,hold_slack_ns,0.011845
 nle_slice_meco,period_ns,0.9756
 nle_slice_meco,power_mw,18.4555
 nle_slice_meco,setup_slack_ns,0.016436
-nle_slice_meco,synth_cells,26710
+nle_slice_meco,synth_cells,28570
 nle_slice_meco,timed_endpoints,14898
 nle_slice_meco,wire_length_um,126981
