@@ -129,7 +129,16 @@ for flat timing, and, as in the top's flow, pads only the ends that miss
 the hold margin (``runs/top_tree_skew.rst``, section 7). Its setup repairs
 keep the logic's form and pins, because
 cones that they rebuilt cost more cells than the slack they bought. It then
-unroutes the changed nets, routes them again, and takes SLVT cells back to
+unroutes the changed nets and routes them again. The raised capacitance
+slows the far ends of long nets whose slack is large, which timing repair
+leaves alone, so the ECO then reads every net's input pins on the
+extracted wires, gives each net whose slowest pin is above 90% of the
+kit's 320 ps slew limit one buffer halfway between its driver and its
+farthest load, and routes only the changed nets again (``eco_slew_nets``
+and ``eco_buffer_net`` in ``common.tcl``; three nets of the spine on
+release 1.3's base, ``runs/release_1_3_base.rst``, section 7). A repair of
+the whole design's electrical rules at that point had added some 11,800
+cells. Last, it takes SLVT cells back to
 LVT where the routed slack allows, with the overlap outputs at their
 tightened budgets. ``nle_netlist.tcl`` applies the same replacement to the
 top's synthesized netlist, which needs the slice's abstract to link.
@@ -299,10 +308,15 @@ the area of the changed nets. The router's markers in the routing session
 are only reported, because each net and its stand-in are one net in the
 layout. The changed nets are then timed at SS and FF under the updated
 kit. ``meco-equivalence`` proves the final netlist against revision 2's
-RTL (``build/revision_2/rtl/LEVEL.f``, from ``make revision-2``), which is
-also synthesized under the updated kit into ``synthesis/LEVEL.v`` for the
-sign-off configuration. Hints of a synthesis run mislead this proof, so it
-runs without them. ``signoff run signoff/LEVEL_meco.toml --only logic``
+RTL (``build/revision_2/rtl/LEVEL.f``, from ``make revision-2``). Hints
+of a synthesis run mislead this proof, so it runs without them. The
+sign-off configuration's reference (``synthesis/LEVEL.v``) is revision 2's
+RTL synthesized as the base was, with the kit's own views, and then put
+through the kit ECO's banned-cell replacement (``netlist.tcl``), as the
+kit ECO's own reference is. It holds no banned cell, and descends from the
+same synthesis and replacement as the layout. Synthesized under the
+updated views at once, it had left 722 of the slice's and 59 of the top's
+registers undecided in the sign-off command's equivalence check. ``signoff run signoff/LEVEL_meco.toml --only logic``
 then judges ``frozen`` against the kit ECO's DEF.
 
 7.5 Hand-off
