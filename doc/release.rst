@@ -6,10 +6,94 @@
 NLE releases
 =====================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Contents
+------------
+
+Release 1.3 is commit ``de0049e``. It rebuilds the base of both levels
+with spare cells and a metal-programmable revision, takes the new base
+through the kit-update ECO, and makes revision 2 of the function as a
+metal-only ECO on the routed, kit-updated slice and top.
+
+* Spare clusters at both levels after global placement (specification,
+  section 9.6; ``flow/lib/spares.tcl``): the slice has 528 spare cells in
+  28 clusters, 20 on a 25 um grid and 8 at a 6 um pitch beside the output
+  registers, and every slice register lies within 21.7 um of one; the top
+  has 344 in 15 clusters along the spine, the arm, the hub, the east output
+  registers and at the register file. The flow writes a spare map, the
+  pictures mark the clusters, and the kit ECO keeps every spare.
+* The revision byte of ``ID`` comes from eight tie cells that synthesis
+  and layout keep (``rtl/nle_revision.sv``; specification, section 13).
+* The top places its corrected-sample output registers under their east
+  pins before global placement, and its tree stage takes the placement's
+  repair buffers out before the repair behind the tree
+  (``runs/release_1_3_base.rst``, section 2).
+* The top's ECO buffers the few nets whose extracted slew the raised
+  capacitance takes above 90% of the limit (``eco/README.rst``, section 3).
+* Revision 2 (every ``eq_data`` field clipped to -127 to +127, ``ID``
+  0x4E4C4502) as patches in ``eco/revision_2`` that ``make revision-2``
+  applies to copies, and ``make LEVEL=... meco``, the metal-only ECO of
+  each level on spare cells and the revision tie cells, with routing of
+  the changed nets on M1 to M4 alone (``eco/README.rst``, section 7).
+  Configurations ``nle_slice_meco`` and ``nle_meco`` freeze the base
+  layers, ports, pins, pin order, outline, clock tree and every layer from
+  M5 up against the kit ECO's routed database.
+* ``make signoff`` judges all six configurations and runs the drop at
+  column B's offsets on the three tops as an own check.
+
+1.2 Build and judgement
+-----------------------
+
+The release was judged by one run from a fresh clone of ``de0049e`` with
+an empty build folder, ``make signoff SIGNOFF_FLAGS=--release``, from
+00:42:23 to 03:25:21 UTC on 2026-12-25 (163.0 minutes). All six sign-off
+runs gave SIGNOFF PASS with the release bars, their ``lock`` and
+``record`` checks included: ``nle_slice``, ``nle``, ``nle_slice_eco``,
+``nle_eco``, ``nle_slice_meco`` and ``nle_meco``. Every own check passed:
+floorplan and stage checks of both levels, scan shift, four-state,
+power-up, assertion and bench-case runs, the targets before and after
+each ECO, the flat timing of the top with the clock balance before and
+after the kit ECO and after the metal ECO, the hand-off views, the link
+check on all three tops, and the drop at column B's offsets on all three
+tops. The verdicts and figures are in ``runs/release_1_3.rst``, and the
+README's tables give them.
+
+The rows of ``runs/signoff.csv`` that the run compared were written by
+whole ``--record`` runs of each configuration on a working build of the
+same layout inputs (``runs/release_1_3_base.rst``, sections 5 and 7), and
+the release run gave the same figures.
+
+1.3 Open items
+--------------
+
+``signoff/pending`` holds two rows of the project's own, which the
+sign-off command does not judge:
+
+* ``eco_repair_share``: release 1.2's target for the slice ECO's repair,
+  missed after three attempts and not measured again on this base.
+* ``top_lms_skew``: the LMS engine's paths into the coefficient store
+  still see the launch clock later than the capture clock, after the three
+  attempts of ``runs/top_tree_skew.rst`` (sections 8 to 10); the best, a
+  copy of the LMS clock gate on the store's branch, paid 4.7 ps but is not
+  kept, because the ECO's own equivalence job cannot pair a copied clock
+  gate.
+
+Thin margins: the flat setup at SS after the metal ECO is +3.3 ps and
+after the kit ECO +5.4 ps; the flat hold at FF is +2.0 ps before the ECO;
+the metal ECO's worst changed net has +2.4 ps of setup at SS in the flow's
+own timing. The slice ECO's power meets its raised target by 51 uW. In
+every configuration the sign-off command's ``rtl`` check rests some
+compare points on random cycles rather than a proof (the kernel array's
+products in the slice, the LMS engine's ``delta`` in the top), as it
+allows for that check; ``equiv`` proves every register.
+
+
+2 Release 1.2
+=============
+
+2.1 Contents
 ------------
 
 Release 1.2 is commit ``9e93036``. It reworks the kit-update ECO of
@@ -40,7 +124,7 @@ branch of its tree.
   ``make hold-groups`` give the figures of the ECO's cost and of the top's
   hold buffers.
 
-1.2 Build and judgement
+2.2 Build and judgement
 -----------------------
 
 The release was judged by one run from a fresh clone of ``9e93036`` with
@@ -64,7 +148,7 @@ run of ``de1099c``, before that change, passed as well, and a first one of
 ``e16bfae`` stopped at the slice ECO's ``record`` check
 (``runs/release_1_2.rst``).
 
-1.3 Open items
+2.3 Open items
 --------------
 
 ``signoff/pending`` holds two rows of the project's own, which the
@@ -85,10 +169,10 @@ at the top's ECO repeats (+5.8 ps). The open items of
 release 1.1 below still apply. Its top ECO's SLVT share of 6.7% is 0.8%
 in this release.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.1 is commit ``82335cd``. It changes the top for the overlap
@@ -108,7 +192,7 @@ cells of routed paths still under 10 ps to a faster threshold voltage
 (``make check-links``), the power-up run, the banned-cell derivation, the
 ``ERRSCALE`` change run and the drop check at column B's bump offsets.
 
-2.2 Build and judgement
+3.2 Build and judgement
 -----------------------
 
 The release was judged by one run from a fresh clone with an empty build
@@ -125,7 +209,7 @@ of the overlap outputs at FF before the ECO, setup of the south ones at SS
 after it); its record is ``runs/release_1_1_1e2c369.rst``. Release 1.1 is
 the later commit.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The sign-off pending list is empty.
@@ -140,10 +224,10 @@ The sign-off pending list is empty.
 * The items of release 1.0 below still apply, except the first, which
   this release closes.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.0 is commit ``e542bb1`` of this repository. It holds the
@@ -156,7 +240,7 @@ LEF, Liberty, netlists, SPEF, mode constraints and pin tables of every level
 before and after the ECO are not kept in the repository. ``make handoff``
 builds them into ``build/handoff`` from the release's files alone.
 
-3.2 Build and judgement
+4.2 Build and judgement
 -----------------------
 
 The release was judged by one run from a fresh clone with an empty build
@@ -170,7 +254,7 @@ the clock balance before and after the ECO). All four runs gave SIGNOFF
 PASS and every own check passed, in 62.5 minutes. The verdicts and figures
 are in ``runs/release_1_0.rst``, and the README's table gives them.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The sign-off pending list is empty. The items below are not failures of a

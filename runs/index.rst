@@ -143,6 +143,18 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 127   nle         meco flat PASS    +3.3       0      +5.9       n/a        n/a    n/a         ``release_1_3_base``
 128   nle_slice   meco FAIL equiv   +16.4      0      +11.8      n/a        0      4,179 um2   ``release_1_3_base``
 129   nle         ECO FAIL slew     +24.9      0      +6.6       n/a        0      3,047 um2   ``release_1_3_base``
+130   nle         ECO sign-off FAIL +24.9      0      +6.6       n/a        0      3,048 um2   ``release_1_3_base``
+131   nle_slice   meco PASS         +16.4      0      +11.8      n/a        0      4,179 um2   ``release_1_3_base``
+132   nle         meco PASS         +24.9      0      +6.6       n/a        0      3,048 um2   ``release_1_3_base``
+133   nle_slice   release PASS      +44.6      0      +11.6      0          0      3,618 um2   ``release_1_3``
+134   nle         release PASS      +46.6      0      +7.2       0          0      2,809 um2   ``release_1_3``
+135   nle_slice   ECO release PASS  +18.0      0      +11.8      0          0      4,179 um2   ``release_1_3``
+136   nle         ECO release PASS  +24.9      0      +6.6       0          0      3,048 um2   ``release_1_3``
+137   nle_slice   meco release PASS +16.4      0      +11.8      0          0      4,179 um2   ``release_1_3``
+138   nle         meco release PASS +24.9      0      +6.6       0          0      3,048 um2   ``release_1_3``
+139   nle         flat timing PASS  +23.7      0      +2.0       n/a        n/a    n/a         ``release_1_3``
+140   nle         ECO flat PASS     +5.4       0      +4.5       n/a        n/a    n/a         ``release_1_3``
+141   nle         meco flat PASS    +3.3       0      +5.9       n/a        n/a    n/a         ``release_1_3``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -213,6 +225,10 @@ Runs 65 and 66 are the drop check at column B's bump offsets and four other
 shifts on release 1.1's top before and after the ECO, which gave at worst
 1.195% and 1.247% against 1.5%.
 
+Runs 133 to 141 are the release run of release 1.3 (commit ``de0049e``)
+from a fresh clone; the drop at column B's offsets and the link check of
+the same run are in ``runs/release_1_3.rst``. Run 130 failed only on the
+stale pending row of its slew miss, which its slew buffers had cured.
 Runs 121 to 128 are the whole sign-off runs and own checks of release 1.3's
 merged base on one working build of commit ``de28737``; run 122 failed only
 its DRC and LVS, on a GDS older than the database, and run 123 passed them

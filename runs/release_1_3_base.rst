@@ -270,3 +270,7 @@ The figures of the three runs were written to ``runs/signoff.csv``. With
 the runs of section 5, every configuration of release 1.3 now has a
 recorded whole run on this build, and the release run from a fresh clone
 follows.
+
+The release run of commit ``de0049e`` from a fresh clone followed and
+gave SIGNOFF PASS at all six configurations with every own check passed
+(``runs/release_1_3.rst``).
