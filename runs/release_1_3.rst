@@ -149,4 +149,7 @@ takes them with the metal-ECO'd slice's picture that the run drew.
 6 CI on the declaring commit
 ============================
 
-@CI@
+``.ci/run`` in a fresh clone of commit ``54db2e8``, which declares the
+release, with an empty HOME, ran from 03:29:46 to 03:39:42 UTC (596 s)
+and ended ``ci: 11 passed, 0 failed``. The commits after ``de0049e``
+change documents, run records, pictures and ``signoff/pending`` only.
