@@ -307,8 +307,13 @@ DEF and netlist, and stops on any fault of the layout tool's wiring check
 the area of the changed nets. The router's markers in the routing session
 are only reported, because each net and its stand-in are one net in the
 layout. The changed nets are then timed at SS and FF under the updated
-kit. ``meco-equivalence`` proves the final netlist against revision 2's
-RTL (``build/revision_2/rtl/LEVEL.f``, from ``make revision-2``). Hints
+kit. These slacks rest on the layout tool's own extraction, which reads
+about 11% more wire capacitance than the sign-off command's, so they run
+low and only screen the change. Revision 2's worst setup, +2.4 ps, is
++16.4 ps on the same path in sign-off (``runs/release_1_3.rst``, section
+3.1), and the sign-off command's slack check decides.
+``meco-equivalence`` proves the final netlist against revision 2's RTL
+(``build/revision_2/rtl/LEVEL.f``, from ``make revision-2``). Hints
 of a synthesis run mislead this proof, so it runs without them. The
 sign-off configuration's reference (``synthesis/LEVEL.v``) is revision 2's
 RTL synthesized as the base was, with the kit's own views, and then put

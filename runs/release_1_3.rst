@@ -102,6 +102,86 @@ in both metal-ECO configurations with base layers, ports, pins, pin
 order, outline, clock tree and every layer from M5 up unchanged against
 the kit ECO's routed database.
 
+3.1 Setup of the metal ECO in the flow and in sign-off
+------------------------------------------------------
+
+The flow's +2.4 ps and the sign-off command's +16.4 ps are one path at SS
+in the functional mode, from ``u_delay.sample_out[0]`` to
+``u_output.err_data[5]``. ``_03197_`` is the D net of
+``u_output.eq_data[1]`` but also feeds the adder ``_30487_``, and the
+worst path through it ends at ``err_data[5]``. The command's
+``timing/func/SS/setup.rpt`` lists this path first, at 0.0164 ns (16.436
+ps in ``sta.tsv``), so it is the slice's worst setup path in both.
+
+The table below gives the path's slack in each, and the difference by
+cause.
+
+============================================================== ==========
+Path ``sample_out[0]`` to ``err_data[5]``, SS                  Slack (ps)
+============================================================== ==========
+Flow, ``eco/meco_finish.tcl``                                  +2.43
+Sign-off command                                               +16.44
+Difference from extraction                                     13.78
+Difference from the timer, on the same parasitics              0.23
+Difference from corner, derate, uncertainty, clock and margin  0.00
+============================================================== ==========
+
+Both read the same SDC, so the uncertainty (30 ps), the derates (1.05
+late and 0.95 early on cells and nets) and the propagated clock are
+alike, and both time SS with the updated kit's Liberty. The finish step
+reports the bare slack, without the 10 ps margin that the kit ECO's
+repair aims at. The difference lies in the parasitics. The finish step
+uses the layout tool's own extraction (``extract_kit_parasitics``), which
+guesses wire and via resistance from the layer sizes because the
+technology LEF gives none. The command extracts with OpenROAD's extractor
+from the same rules, with its own via resistances (17.2 ohm on V1 to
+V3). The flow's extraction holds 11.2% more capacitance over the slice
+(23.47 against 21.11 pF) and 9.5% more on the 27 nets of this data path
+(17.70 against 16.17 fF). Both extractions take the raised capacitance
+alike, since each reads 10% less with the kit's own rules. In the flow
+the data arrives 14.1 ps later, 11.3 ps of it in the cells that drive the
+larger loads and 2.8 ps in the wires. Its largest stage, the ``INVx1``
+``_30380_`` on 6.83 against 6.54 fF, adds 1.3 ps. The clock arrives 2.8
+ps later at launch and 2.3 ps later at capture, and the library setup
+time is 0.5 ps shorter.
+
+A later metal change should trust the sign-off figure, which is the one
+the release is judged by. The finish step's figure is an estimate that
+runs low by some 1.3% of the path's delay on this slice, so it serves
+only to screen the changed nets, and ``signoff run
+signoff/nle_slice_meco.toml --only slack`` decides.
+
+The split comes from the sessions below, run on the release build
+without writing to it. The layout tool repeated the timing steps of
+``eco/meco_finish.tcl`` on ``patch/final.def``, with three corners and
+with SS alone, and once more with the command's SPEF in place of its own
+extraction. ``openroad`` repeated the steps of the command's
+``timing/func/SS/sta.tcl`` with SS alone, on its ``layout/final.odb``,
+with its own ``parasitics/SS.spef`` and with the flow's extraction
+written as SPEF. Both extractions, the command's as its
+``parasitics/SS.tcl`` makes it, were run once more with the kit's own
+rules. The sessions ran at 4 threads at most, and their scripts were
+written for this comparison alone and are not kept. The files read were
+``nle_slice_meco/record/setup_SS.rpt``, ``record/timing.txt`` and
+``final/finish.log``, and the command's ``setup.rpt``, ``sta.tsv``,
+``sta.tcl`` and ``parasitics/SS.tcl``. No sign-off run was needed.
+
+The table below gives the slack of the path in each session. In
+``openroad`` the extraction accounts for 13.76 ps and the timer for 0.25
+ps.
+
+============ ================================== ====== ==========
+Timer        Parasitics                         Corner Slack (ps)
+============ ================================== ====== ==========
+Layout tool  own extraction                     SS, TT +2.43
+             (``record/setup_SS.rpt``)          and FF
+Layout tool  own extraction                     SS     +2.43
+openroad     the layout tool's, as SPEF         SS     +2.68
+Layout tool  the command's ``SS.spef``          SS     +16.21
+openroad     the command's ``SS.spef``          SS     +16.44
+             (its ``setup.rpt``)
+============ ================================== ====== ==========
+
 4 Own checks
 ============
 
