@@ -8,7 +8,7 @@ set mode $::env(VIEW_MODE)
 read_kit_liberty
 read_db $flow_results/final/$flow_level.odb
 set ::clock_tree_built 1
-read_sdc constraints/$flow_level.$mode.sdc
+read_sdc $flow_constraints.$mode.sdc
 set_propagated_clock [all_clocks]
 
 file mkdir $flow_results/views

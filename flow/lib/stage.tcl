@@ -8,6 +8,12 @@ source [file join [file dirname [info script]] spares.tcl]
 set flow_level   $::env(FLOW_LEVEL)
 set flow_results $::env(FLOW_RESULTS)
 
+# A speed grade reads constraints of its own, named by the Makefile.
+set flow_constraints constraints/$flow_level
+if {[info exists ::env(FLOW_CONSTRAINTS)] && $::env(FLOW_CONSTRAINTS) ne ""} {
+    set flow_constraints $::env(FLOW_CONSTRAINTS)
+}
+
 set_thread_count $::env(FLOW_THREADS)
 
 # LEF and Liberty files that the Makefile adds to the kit's views, such as
@@ -35,14 +41,14 @@ proc env_list {name} {
 }
 
 proc open_netlist {} {
-    global flow_level flow_results
+    global flow_level flow_results flow_constraints
     read_kit_lefs
     read_extra_lefs
     read_kit_liberty
     read_extra_liberty
     read_verilog $flow_results/synthesis/$flow_level.v
     link_design $flow_level
-    read_sdc constraints/$flow_level.func.sdc
+    read_sdc $flow_constraints.func.sdc
     read_kit_parasitics
 }
 
@@ -51,7 +57,7 @@ proc open_netlist {} {
 # nearest that mean as it is read, so the wires are estimated first, the
 # clock wires by the layer given.
 proc open_stage {previous {corners SS} {clock_layer M5}} {
-    global flow_level flow_results
+    global flow_level flow_results flow_constraints
     read_kit_liberty $corners
     read_extra_liberty $corners
     read_db $flow_results/$previous/$flow_level.odb
@@ -61,7 +67,7 @@ proc open_stage {previous {corners SS} {clock_layer M5}} {
         set_wire_rc -clock -layer $clock_layer
         estimate_parasitics -placement
     }
-    read_sdc constraints/$flow_level.func.sdc
+    read_sdc $flow_constraints.func.sdc
     if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }

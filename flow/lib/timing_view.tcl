@@ -15,7 +15,7 @@ if {$flow_level eq "nle"} {
 }
 read_db $flow_results/final/$flow_level.odb
 set ::clock_tree_built 1
-read_sdc constraints/$flow_level.views.sdc
+read_sdc $flow_constraints.views.sdc
 set_propagated_clock [all_clocks]
 
 # A driving cell hides set_drive and would be counted into every arc of the
@@ -27,7 +27,7 @@ set drivers [regexp -all -line {^set_driving_cell } [read $file]]
 close $file
 file delete $constraints
 if {$drivers} {
-    error "timing view: constraints/$flow_level.views.sdc leaves a driving cell on $drivers inputs"
+    error "timing view: $flow_constraints.views.sdc leaves a driving cell on $drivers inputs"
 }
 
 read_kit_parasitics

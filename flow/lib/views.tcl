@@ -10,7 +10,7 @@ file mkdir $folder
 read_kit_liberty
 read_db $flow_results/final/$flow_level.odb
 set ::clock_tree_built 1
-read_sdc constraints/$flow_level.func.sdc
+read_sdc $flow_constraints.func.sdc
 set_propagated_clock [all_clocks]
 write_sdc $folder/$flow_level.sdc
 

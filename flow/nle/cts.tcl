@@ -7,7 +7,7 @@ source flow/nle/clock.tcl
 
 read_corner_liberty
 read_db $flow_results/place/$flow_level.odb
-read_sdc constraints/$flow_level.func.sdc
+read_sdc $flow_constraints.func.sdc
 read_top_parasitics
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -273,7 +273,7 @@ estimate_parasitics -placement
 # Timing repair behind the tree
 # ----------------------------------------------------------------------------
 
-read_sdc constraints/$flow_level.func.sdc
+read_sdc $flow_constraints.func.sdc
 estimate_parasitics -placement
 
 # The placement's repair buffered against wires estimated before the tree,

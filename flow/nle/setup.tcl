@@ -239,20 +239,20 @@ proc read_top_parasitics {} {
 }
 
 proc open_top_netlist {} {
-    global flow_level flow_results
+    global flow_level flow_results flow_constraints
     read_top_lefs
     read_top_liberty
     read_verilog $flow_results/synthesis/$flow_level.v
     link_design $flow_level
-    read_sdc constraints/$flow_level.func.sdc
+    read_sdc $flow_constraints.func.sdc
     read_top_parasitics
 }
 
 proc open_top_stage {previous} {
-    global flow_level flow_results
+    global flow_level flow_results flow_constraints
     read_top_liberty
     read_db $flow_results/$previous/$flow_level.odb
-    read_sdc constraints/$flow_level.func.sdc
+    read_sdc $flow_constraints.func.sdc
     read_top_parasitics
 }
 
@@ -274,14 +274,14 @@ proc read_corner_liberty {} {
 # registers. The constraints pick the register nearest that mean as they are
 # read, so the wires are estimated first.
 proc open_clocked_stage {previous} {
-    global flow_level flow_results clock_wire_layer
+    global flow_level flow_results flow_constraints clock_wire_layer
     read_corner_liberty
     read_db $flow_results/$previous/$flow_level.odb
     read_top_parasitics
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
     set ::clock_tree_built 1
-    read_sdc constraints/$flow_level.func.sdc
+    read_sdc $flow_constraints.func.sdc
 }
 
 # ----------------------------------------------------------------------------
@@ -362,4 +362,13 @@ proc swap_late_paths {allow_slvt} {
         incr swaps [expr {[llength $changed] / 2}]
     }
     return $swaps
+}
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A speed grade's own settings, named by the Makefile, replace those above.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
 }

@@ -73,7 +73,7 @@ puts "clock: [$sram getName]/clk driven beside [$leaf_buffer getName]"
 # The port budgets follow the tree from here on.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/$flow_level.func.sdc
+read_sdc $flow_constraints.func.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -13,15 +13,20 @@ set unit  [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 # The core is sized from the synthesized cell area, memory included, at the
-# starting utilization, and snapped to whole rows and sites.
+# starting utilization, and snapped to whole rows and sites. A speed grade
+# that must drop into the same place gives the core's size instead.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
 }
-set core_area [expr {$cell_area / $utilization}]
-set core_height [expr {$kit_row * ceil(sqrt($core_area / $aspect_ratio) / $kit_row)}]
-set core_width  [expr {$kit_column * ceil($core_area / $core_height / $kit_column)}]
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+} else {
+    set core_area [expr {$cell_area / $utilization}]
+    set core_height [expr {$kit_row * ceil(sqrt($core_area / $aspect_ratio) / $kit_row)}]
+    set core_width  [expr {$kit_column * ceil($core_area / $core_height / $kit_column)}]
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

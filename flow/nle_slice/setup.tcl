@@ -95,3 +95,12 @@ set hold_margin       15
 # Share of each layer's tracks that the global router keeps back for the
 # detailed router
 set routing_adjustment 0.25
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A speed grade's own settings, named by the Makefile, replace those above.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}
