@@ -6,18 +6,39 @@ LEVEL        ?= nle_slice
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_ROOT   ?= build
+
+# The installed kit, which the kit update reads also when a speed grade
+# builds on the update
+ifndef KIT_SOURCE
+export KIT_SOURCE := $(PLATFORM_DIR)
+endif
+
+# GRADE=fast builds the level as the 1.1 GHz speed grade (flow/fast.mk), in
+# a folder, constraint set and file list of its own, on the updated kit.
+GRADE        ?=
+GRADE_NAME   := $(LEVEL)$(if $(GRADE),_$(GRADE))
+ifeq ($(GRADE),fast)
+FILE_LIST    := $(BUILD_ROOT)/fast/rtl/$(LEVEL).f
+override PLATFORM_DIR := $(abspath $(BUILD_ROOT)/kit_update)
+GRADE_INPUTS := $(BUILD_ROOT)/kit_update/banned.txt
+GRADE_SCRIPT := flow/fast/$(LEVEL).tcl
+else ifneq ($(GRADE),)
+$(error GRADE=$(GRADE): the speed grades are fast and none)
+endif
 FILE_LIST    ?= rtl/$(LEVEL).f
 
-RESULTS      := $(BUILD_ROOT)/$(LEVEL)
+RESULTS      := $(BUILD_ROOT)/$(GRADE_NAME)
 LEVEL_FLOW   := flow/$(LEVEL)
 FLOW_LIBRARY := $(addprefix flow/lib/,kit.tcl stage.tcl spares.tcl pins.tcl scan.tcl report.tcl)
-CONSTRAINTS  := $(wildcard constraints/$(LEVEL).sdc constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc)
+CONSTRAINT_SET := constraints/$(GRADE_NAME)
+CONSTRAINTS  := $(wildcard constraints/$(LEVEL).sdc $(if $(GRADE),$(CONSTRAINT_SET).sdc) \
+                  $(CONSTRAINT_SET).func.sdc $(CONSTRAINT_SET).shift.sdc)
 
 # Every script of a level but the stages, the check and the picture is
 # sourced by the stages, so each stage depends on all of them.
 LAYOUT_STAGES := floorplan scan place cts global_route route finish views
 LEVEL_SCRIPTS  = $(filter-out $(addprefix $(LEVEL_FLOW)/,$(addsuffix .tcl,$(LAYOUT_STAGES)) check.tcl image.tcl), \
-                   $(wildcard $(LEVEL_FLOW)/*.tcl))
+                   $(wildcard $(LEVEL_FLOW)/*.tcl)) $(GRADE_SCRIPT)
 PICTURE_SCRIPT = $(firstword $(wildcard $(LEVEL_FLOW)/image.tcl) flow/lib/picture.tcl)
 
 # Further LEF and Liberty files that the stage openers read after the kit
@@ -26,6 +47,8 @@ EXTRA_LIBS   ?=
 
 export FLOW_LEVEL   := $(LEVEL)
 export FLOW_RESULTS := $(RESULTS)
+export FLOW_CONSTRAINTS    := $(CONSTRAINT_SET)
+export FLOW_GRADE_SETTINGS := $(GRADE_SCRIPT)
 export FLOW_EXTRA_LEFS := $(EXTRA_LEFS)
 export FLOW_EXTRA_LIBS := $(EXTRA_LIBS)
 # The layout tools give the same result only at the same thread count, so
@@ -59,7 +82,7 @@ SLICE_VIEWS ?= views
 
 ifeq ($(LEVEL),nle)
 SYNTHESIS_BOXES := nle_slice
-SLICE_RESULTS   := $(BUILD_ROOT)/nle_slice
+SLICE_RESULTS   := $(BUILD_ROOT)/nle_slice$(if $(GRADE),_$(GRADE))
 ifeq ($(SLICE_VIEWS),place)
 SLICE_LEF       := $(SLICE_RESULTS)/place/nle_slice.lef
 SLICE_LIB       :=
@@ -121,11 +144,11 @@ $(RESULTS)/tools.txt: FORCE
 RTL_SOURCES  = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*+/d' $(FILE_LIST) 2>/dev/null)
 RTL_INCLUDES = $(foreach folder,$(shell sed -n 's|^[[:space:]]*+incdir+\([^+]*\).*|\1|p' $(FILE_LIST) 2>/dev/null),$(wildcard $(folder)/*.svh))
 
-$(RESULTS)/synthesis/inputs.sha: $(FILE_LIST) $(RTL_SOURCES) $(RTL_INCLUDES) $(CONSTRAINTS) $(SYNTHESIS_SCRIPT) flow/lib/kit.tcl $(RESULTS)/tools.txt FORCE
+$(RESULTS)/synthesis/inputs.sha: $(FILE_LIST) $(RTL_SOURCES) $(RTL_INCLUDES) $(CONSTRAINTS) $(SYNTHESIS_SCRIPT) flow/lib/kit.tcl $(GRADE_INPUTS) $(RESULTS)/tools.txt FORCE
 	$(write_stamp)
 
 $(RESULTS)/synthesis/$(LEVEL).v: $(RESULTS)/synthesis/inputs.sha
-	$(call logged,synthesis,$(SYNTHESIZE) $(LEVEL) $(FILE_LIST) constraints/$(LEVEL).func.sdc $(@D) "$(SYNTHESIS_BOXES)")
+	$(call logged,synthesis,$(SYNTHESIZE) $(LEVEL) $(FILE_LIST) $(CONSTRAINT_SET).func.sdc $(@D) "$(SYNTHESIS_BOXES)")
 
 synthesis: $(RESULTS)/synthesis/$(LEVEL).v
 
@@ -189,7 +212,7 @@ $(RESULTS)/views/$(LEVEL).lef: $(RESULTS)/final/$(LEVEL).odb flow/lib/views.tcl 
 
 $(RESULTS)/views/$(LEVEL).v $(RESULTS)/views/$(LEVEL).spef $(RESULTS)/views/$(LEVEL).sdc: $(RESULTS)/views/$(LEVEL).lef
 
-$(RESULTS)/views/$(LEVEL).%.lib: $(RESULTS)/final/$(LEVEL).odb flow/lib/timing_view.tcl $(CONSTRAINTS) constraints/$(LEVEL).views.sdc
+$(RESULTS)/views/$(LEVEL).%.lib: $(RESULTS)/final/$(LEVEL).odb flow/lib/timing_view.tcl $(CONSTRAINTS) $(CONSTRAINT_SET).views.sdc
 	$(call logged,timing_view.$*,VIEW_CORNER=$* $(LAYOUT) flow/lib/timing_view.tcl)
 
 # The timing view session also writes the level's clock insertion delay.
@@ -217,11 +240,12 @@ $(RESULTS)/$(PICTURE_STAGE)/$(LEVEL).png: $(RESULTS)/$(PICTURE_STAGE)/$(LEVEL).o
 
 picture: $(RESULTS)/$(PICTURE_STAGE)/$(LEVEL).png
 
-# The README's pictures of the routed slice and top, and of the slice's ECO
-# beside the slice before it, drawn from the build folder as it stands and
-# never rebuilt for this. The slice before the ECO goes first, because it
-# lists the cells against which the ECO's picture marks its own.
-RELEASE_PICTURES := nle_slice_routed nle_routed nle_slice_before_eco nle_slice_eco
+# The README's pictures of the routed slice and top, of the slice's ECO
+# beside the slice before it, and of the speed grade's slice and top, drawn
+# from the build folder as it stands and never rebuilt for this. The slice
+# before the ECO goes first, because it lists the cells against which the
+# ECO's picture marks its own.
+RELEASE_PICTURES := nle_slice_routed nle_routed nle_slice_before_eco nle_slice_eco nle_slice_fast nle_fast
 PICTURE_FOLDER   ?= $(BUILD_ROOT)/pictures
 
 release-pictures:
@@ -240,9 +264,10 @@ check-floorplan: $(RESULTS)/place/$(LEVEL).odb $(LEVEL_VIEWS)
 	CHECK_STAGE=floorplan $(VIEWER) $(LEVEL_FLOW)/check.tcl
 	CHECK_STAGE=place $(VIEWER) $(LEVEL_FLOW)/check.tcl
 
-# The last netlist of the flow against the RTL, scan held off.
+# The last netlist of the flow against the RTL, scan held off. The checker
+# refuses paths through links, so the kit is named by its real path.
 equivalence: $(RESULTS)/place/$(LEVEL).odb
-	$(EQUIVALENCE) $(LEVEL) $(FILE_LIST) $(RESULTS)/place/$(LEVEL).v $(RESULTS)/synthesis/stages $(RESULTS)/equivalence
+	PLATFORM_DIR=$$(realpath $(PLATFORM_DIR)) $(EQUIVALENCE) $(LEVEL) $(FILE_LIST) $(RESULTS)/place/$(LEVEL).v $(RESULTS)/synthesis/stages $(RESULTS)/equivalence
 
 clean-level:
 	rm -rf $(RESULTS)
@@ -269,7 +294,8 @@ define ci_step
 endef
 
 CI_STEPS := signoff_slice signoff_top flow_slice revision_2 early_slice checks_slice flow_top early_top \
-            signoff_slice_meco signoff_top_meco revision_2_cases
+            signoff_slice_meco signoff_top_meco revision_2_cases \
+            signoff_slice_fast signoff_top_fast flow_slice_fast early_slice_fast early_top_fast
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -319,6 +345,28 @@ ci-flow_top: ci-flow_slice
 ci-early_top: ci-flow_top
 	$(call ci_step,early_top,$(SIGNOFF) run signoff/nle.toml -D slice_lef=$(BUILD_ROOT)/nle_slice/place/nle_slice.lef --early $(BUILD_ROOT)/nle/place/nle.def -j $(CI_CORES) --out $(CI_RESULTS)/early_top)
 
+# The 1.1 GHz speed grade: its benches, its slice through placement with
+# the floorplan checks and equivalence, and the early checks of both
+# levels, the top's on its synthesized netlist with the placed slice's
+# abstract.
+ci-signoff_slice_fast: ci-revision_2
+	$(call ci_step,signoff_slice_fast,$(SIGNOFF) run signoff/nle_slice_fast.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_RESULTS)/signoff_slice_fast)
+
+ci-signoff_top_fast: ci-revision_2
+	$(call ci_step,signoff_top_fast,$(SIGNOFF) run signoff/nle_fast.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_RESULTS)/signoff_top_fast)
+
+ci-flow_slice_fast: ci-revision_2
+	$(call ci_step,flow_slice_fast,$(MAKE) --no-print-directory LEVEL=nle_slice GRADE=fast place check-floorplan equivalence \
+	    $(BUILD_ROOT)/nle_slice_fast/place/nle_slice.lef)
+
+ci-early_slice_fast: ci-flow_slice_fast
+	$(call ci_step,early_slice_fast,$(SIGNOFF) run signoff/nle_slice_fast.toml --early $(BUILD_ROOT)/nle_slice_fast/place/nle_slice.def -j $(CI_CORES) --out $(CI_RESULTS)/early_slice_fast)
+
+ci-early_top_fast: ci-flow_slice_fast
+	$(call ci_step,early_top_fast,$(MAKE) --no-print-directory LEVEL=nle GRADE=fast synthesis \
+	    && $(SIGNOFF) run signoff/nle_fast.toml -D slice_lef=$(BUILD_ROOT)/nle_slice_fast/place/nle_slice.lef \
+	       --early $(BUILD_ROOT)/nle_fast/synthesis/nle.v -j $(CI_CORES) --out $(CI_RESULTS)/early_top_fast)
+
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
@@ -326,8 +374,8 @@ ci-early_top: ci-flow_top
 # Rebuilds every level to its GDS, then judges the slice before the top,
 # whose levels check needs the slice's own run on the same GDS, takes both
 # through the kit-update ECO and then the metal ECO of revision 2, judging
-# each again, and ends with the project's own checks. A run that gives
-# SIGNOFF FAIL stops it.
+# each again, builds and judges the 1.1 GHz speed grade, and ends with the
+# project's own checks. A run that gives SIGNOFF FAIL stops it.
 .PHONY: signoff signoff-levels signoff-checks
 
 signoff: signoff-levels signoff-checks
@@ -348,6 +396,10 @@ signoff-levels:
 	$(SIGNOFF) run signoff/nle_slice_meco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/nle_slice_meco/signoff
 	@$(MAKE) --no-print-directory LEVEL=nle meco
 	$(SIGNOFF) run signoff/nle_meco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/nle_meco/signoff
+	@$(MAKE) --no-print-directory LEVEL=nle_slice GRADE=fast views
+	$(SIGNOFF) run signoff/nle_slice_fast.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/nle_slice_fast/signoff
+	@$(MAKE) --no-print-directory LEVEL=nle GRADE=fast gds
+	$(SIGNOFF) run signoff/nle_fast.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/nle_fast/signoff
 
 # Every own check runs even after one has failed, so that a run shows all
 # of its misses, and the target then fails with the list of those that did.
@@ -365,6 +417,7 @@ signoff-checks: signoff-levels
 	$(MAKE) --no-print-directory LEVEL=nle check-flat-timing-meco || failed="$$failed check-flat-timing-meco"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory check-links || failed="$$failed check-links"; \
+	$(MAKE) --no-print-directory fast-checks || failed="$$failed fast-checks"; \
 	wait $$column_b; \
 	cat $(BUILD_ROOT)/column_b.log; \
 	test "$$(cat $(BUILD_ROOT)/column_b.status 2>/dev/null)" = 0 || failed="$$failed column-b-drop"; \
@@ -380,6 +433,7 @@ include tests/flat.mk
 include eco/eco.mk
 include eco/revision.mk
 include eco/meco.mk
+include flow/fast.mk
 
 # ----------------------------------------------------------------------------
 # Cell classes
@@ -408,6 +462,24 @@ $(RESULTS)/cell_classes.txt: $(addprefix $(CELL_FOLDER)/,$(addsuffix .txt,$(CELL
 
 .PHONY: cell-classes
 cell-classes: $(RESULTS)/cell_classes.txt
+
+# ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+
+# The worst setup path of each class of endpoints at one stage, with the
+# cells by threshold voltage. The database is read as it stands and never
+# rebuilt for this.
+CLASS_STAGE ?= place
+CLASS_FILE   = $(RESULTS)/path_classes/$(CLASS_STAGE).txt
+
+.PHONY: path-classes
+path-classes:
+	@test -f $(RESULTS)/$(CLASS_STAGE)/$(LEVEL).odb || { echo "path-classes: $(RESULTS)/$(CLASS_STAGE)/$(LEVEL).odb is not built"; exit 1; }
+	@mkdir -p $(dir $(CLASS_FILE))
+	@CLASS_STAGE=$(CLASS_STAGE) CLASS_OUTPUT=$(CLASS_FILE) $(LAYOUT) flow/lib/path_classes.tcl > $(basename $(CLASS_FILE)).log 2>&1 \
+	    || { tail -20 $(basename $(CLASS_FILE)).log; exit 1; }
+	@cat $(CLASS_FILE)
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -465,3 +537,4 @@ hold-groups:
 include flow/handoff.mk
 include tests/links.mk
 include tests/column_b.mk
+include tests/fast.mk

@@ -29,7 +29,7 @@ ECO_HANDOFF = $(ECO_VIEWS) $(ECO_RESULTS)/final/$(LEVEL).gds
 # ----------------------------------------------------------------------------
 
 $(KIT_UPDATE)/banned.txt: eco/kit_update.py
-	$(call logged,kit_update,python3 eco/kit_update.py --kit $(PLATFORM_DIR) --out $(KIT_UPDATE))
+	$(call logged,kit_update,python3 eco/kit_update.py --kit $(KIT_SOURCE) --out $(KIT_UPDATE))
 
 kit-update: $(KIT_UPDATE)/banned.txt
 

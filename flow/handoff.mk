@@ -10,7 +10,9 @@ HANDOFF_VIEWS := .lef .v .spef $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) \
 # Files of a results folder that the chip takes, under the design's names
 handoff_sources = $(addprefix $(1)/final/$(LEVEL),.odb .def .gds) $(addprefix $(1)/views/$(LEVEL),$(HANDOFF_VIEWS))
 
-HANDOFF_LEVEL := $(HANDOFF)/$(LEVEL)
+# A speed grade (GRADE) hands off its level alone, under the level's and
+# the grade's name, and has no ECO of its own.
+HANDOFF_LEVEL := $(HANDOFF)/$(GRADE_NAME)
 HANDOFF_ECO   := $(HANDOFF)/$(LEVEL)_eco
 HANDOFF_MECO  := $(HANDOFF)/$(LEVEL)_meco
 LEVEL_SOURCES := $(call handoff_sources,$(RESULTS))
@@ -19,12 +21,26 @@ MECO_SOURCES  := $(call handoff_sources,$(MECO_RESULTS))
 
 .PHONY: handoff handoff-level
 
-# The slice goes first, because the top reads its views and layout.
+# The slice goes first, because the top reads its views and layout. The
+# speed grades follow, each level that has been built to its final
+# database; its hand-off then writes the views that it lacks, as the base's
+# does for the top.
+HANDOFF_GRADES := fast
+
 handoff:
 	@$(MAKE) --no-print-directory LEVEL=nle_slice handoff-level
 	@$(MAKE) --no-print-directory LEVEL=nle handoff-level
+	@for level in nle_slice nle; do \
+	    for grade in $(HANDOFF_GRADES); do \
+	        if [ -f $(BUILD_ROOT)/$${level}_$$grade/final/$$level.odb ]; then \
+	            $(MAKE) --no-print-directory LEVEL=$$level GRADE=$$grade handoff-level || exit 1; \
+	        else \
+	            echo "$$level: the $$grade grade is not built, no hand-off"; \
+	        fi; \
+	    done; \
+	done
 
-handoff-level: $(HANDOFF_LEVEL)/files.txt $(HANDOFF_ECO)/files.txt $(HANDOFF_MECO)/files.txt
+handoff-level: $(HANDOFF_LEVEL)/files.txt $(if $(GRADE),,$(HANDOFF_ECO)/files.txt $(HANDOFF_MECO)/files.txt)
 
 # ----------------------------------------------------------------------------
 # Mode constraints and pin order

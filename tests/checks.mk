@@ -3,8 +3,15 @@
 # ============================================================================
 
 CHECK_STAGE    ?= place
-CHECKS         := $(BUILD_ROOT)/checks
+CHECKS         := $(BUILD_ROOT)/checks$(if $(GRADE),_$(GRADE))
 CHECK_LEVEL    := $(CHECKS)/$(LEVEL)/$(CHECK_STAGE)
+
+# A speed grade (GRADE) keeps its results and cell models in a folder of its
+# own, and takes its own design files and its file list of the top, the
+# revision 2 RTL with its own sources (flow/fast.mk).
+CHECK_DESIGN     := designs/$(GRADE_NAME).json
+CHECK_TOP_DESIGN := designs/nle$(if $(GRADE),_$(GRADE)).json
+CHECK_RTL        := $(if $(GRADE),$(BUILD_ROOT)/$(GRADE)/rtl/nle.f,rtl/nle.f)
 SIMULATE_BENCH ?= tools/simulate.sh
 
 export SIMULATE
@@ -27,10 +34,10 @@ LEVEL_NETLISTS := $(RESULTS)/$(CHECK_STAGE)/$(LEVEL).v
 # its database of the same stage up to date first.
 ifeq ($(LEVEL),nle)
 LEVEL_INPUTS   += check-slice-stage $(LEVEL_VIEWS)
-LEVEL_NETLISTS += $(BUILD_ROOT)/nle_slice/$(CHECK_STAGE)/nle_slice.v
+LEVEL_NETLISTS += $(SLICE_RESULTS)/$(CHECK_STAGE)/nle_slice.v
 
 check-slice-stage:
-	@$(MAKE) --no-print-directory LEVEL=nle_slice $(BUILD_ROOT)/nle_slice/$(CHECK_STAGE)/nle_slice.odb
+	@$(MAKE) --no-print-directory LEVEL=nle_slice $(if $(GRADE),GRADE=$(GRADE)) $(SLICE_RESULTS)/$(CHECK_STAGE)/nle_slice.odb
 endif
 
 # The kit models RVT alone, so each Vt gets a copy under its own suffix.
@@ -52,7 +59,7 @@ $(CELL_MODELS): $(CELL_SOURCES)
 # ----------------------------------------------------------------------------
 
 check-scan: $(LEVEL_INPUTS) $(CELL_MODELS)
-	python3 tests/scan_shift.py --top $(LEVEL) --design designs/$(LEVEL).json \
+	python3 tests/scan_shift.py --top $(LEVEL) --design $(CHECK_DESIGN) \
 	    $(addprefix --netlist ,$(LEVEL_NETLISTS)) \
 	    $(addprefix --model ,$(shell cat rtl/models.f)) \
 	    --cells $(CELL_MODELS) --simulator $(SIMULATE_BENCH) --folder $(CHECK_LEVEL)/scan
@@ -62,7 +69,7 @@ check-scan: $(LEVEL_INPUTS) $(CELL_MODELS)
 # ----------------------------------------------------------------------------
 
 # The RTL instantiates clock gate cells, so it takes the cell models too.
-FOUR_STATE := python3 tests/four_state.py --rtl rtl/nle.f --models rtl/models.f \
+FOUR_STATE := python3 tests/four_state.py --rtl $(CHECK_RTL) --models rtl/models.f \
               --cells $(CELL_MODELS) --bench tests/four_state_tb.sv --simulator $(SIMULATE_BENCH) \
               $(addprefix --patch ,$(wildcard tests/cases/four_state_*.patch))
 
@@ -74,13 +81,17 @@ check-four-state-netlist: $(LEVEL_INPUTS) $(CELL_MODELS)
 
 # Adaptation from power-up, with the sample memories unknown and capture
 # starting before the delay line has been written through. RTL only. Each
-# run's plusargs are joined by commas.
-POWER_UP_RUNS := +seed=1 +seed=2,+delay=239,+correction,+gaps +seed=3,+delay=97,+correction
+# run's plusargs are joined by commas. A speed grade's RTL, of a later
+# revision, gives its own model and the plusargs that every run adds, from a
+# leading comma on (tests/fast.mk).
+POWER_UP_RUNS  := +seed=1 +seed=2,+delay=239,+correction,+gaps +seed=3,+delay=97,+correction
+POWER_UP_MODEL := tb/nle_model.sv
+POWER_UP_ARGS  :=
 
 check-power-up: $(CELL_MODELS)
-	python3 tests/four_state.py --rtl rtl/nle.f --models rtl/models.f --cells $(CELL_MODELS) \
-	    --bench tb/nle_model.sv --bench tests/power_up_tb.sv --top power_up_tb --simulator $(SIMULATE_BENCH) \
-	    $(addprefix --run ,$(POWER_UP_RUNS)) $(addprefix --patch ,$(wildcard tests/cases/power_up_*.patch)) \
+	python3 tests/four_state.py --rtl $(CHECK_RTL) --models rtl/models.f --cells $(CELL_MODELS) \
+	    --bench $(POWER_UP_MODEL) --bench tests/power_up_tb.sv --top power_up_tb --simulator $(SIMULATE_BENCH) \
+	    $(addprefix --run ,$(addsuffix $(POWER_UP_ARGS),$(POWER_UP_RUNS))) $(addprefix --patch ,$(wildcard tests/cases/power_up_*.patch)) \
 	    --folder $(CHECKS)/rtl/power_up
 
 # ----------------------------------------------------------------------------
@@ -92,7 +103,7 @@ check-power-up: $(CELL_MODELS)
 BOUND_CHECKERS := tb/nle_lms_check.sv tb/nle_sample_delay_check.sv tb/nle_slice_output_check.sv
 
 check-assertions: $(CELL_MODELS)
-	python3 tests/assertions.py --rtl rtl/nle.f --models rtl/models.f --design designs/nle.json \
+	python3 tests/assertions.py --rtl $(CHECK_RTL) --models rtl/models.f --design $(CHECK_TOP_DESIGN) \
 	    $(addprefix --checker ,$(BOUND_CHECKERS)) --cells $(CELL_MODELS) --simulator $(SIMULATE_BENCH) \
 	    $(addprefix --patch ,$(wildcard tests/cases/assertion_*.patch)) --folder $(CHECKS)/rtl/assertions
 
@@ -103,7 +114,7 @@ check-assertions: $(CELL_MODELS)
 # Each case is a deliberate bug in a copy of the RTL that the bench run
 # named in its header must catch, while the same run passes on the design.
 check-bench-cases: $(CELL_MODELS)
-	python3 tests/bench_cases.py --rtl rtl/nle.f --models rtl/models.f --design designs/nle.json \
+	python3 tests/bench_cases.py --rtl $(CHECK_RTL) --models rtl/models.f --design $(CHECK_TOP_DESIGN) \
 	    --cells $(CELL_MODELS) --simulator $(SIMULATE_BENCH) \
 	    $(addprefix --patch ,$(wildcard tests/cases/bench_*.patch)) --folder $(CHECKS)/rtl/bench_cases
 
@@ -112,17 +123,19 @@ check-bench-cases: $(CELL_MODELS)
 # ----------------------------------------------------------------------------
 
 # The kit update's lists against the cells that the rules of the
-# specification select in the installed kit
+# specification select in the installed kit, which a speed grade reads as
+# KIT_SOURCE while it builds on the updated one
 check-banned-cells:
-	python3 tests/banned_cells.py --kit $(PLATFORM_DIR) --list doc/spec.rst --list eco/kit_update.py \
+	python3 tests/banned_cells.py --kit $(KIT_SOURCE) --list doc/spec.rst --list eco/kit_update.py \
 	    $(addprefix --spoiled ,$(wildcard tests/cases/banned_cells_*))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
+# A speed grade judges its own targets (TARGET_GRADE_SETTINGS, tests/fast.mk).
 check-targets: $(LEVEL_INPUTS)
-	TARGET_LEVEL=$(LEVEL) TARGET_STAGE=$(CHECK_STAGE) BUILD_ROOT=$(BUILD_ROOT) \
+	TARGET_LEVEL=$(LEVEL) TARGET_STAGE=$(CHECK_STAGE) BUILD_ROOT=$(BUILD_ROOT) $(TARGET_GRADE_SETTINGS) \
 	    $(VIEWER) tests/targets.tcl
 
 # The specification's targets on the finished hierarchy after each ECO,

@@ -8,6 +8,7 @@
 # each rail in um.
 COLUMN_B_DATABASE ?= $(BUILD_ROOT)/nle/final/nle.odb
 COLUMN_B_CONFIG   ?= signoff/nle.toml
+COLUMN_B_LIMITS   ?= signoff/nle.limits.toml
 COLUMN_B_RESULTS  ?= $(BUILD_ROOT)/column_b
 COLUMN_B_CORES    ?= 4
 COLUMN_B_OFFSETS  ?= column_a column_b shift_40_10 shift_20_40 shift_20_10 shift_40_30
@@ -71,13 +72,13 @@ feed-points-self-test:
 # Drop at each offset
 # ----------------------------------------------------------------------------
 
-# Each offset gets a copy of the top's configuration that includes its own
-# feed points. The runs go one at a time, since each simulates the workload
+# Each offset gets a copy of the top's configuration that includes its
+# locked limits (COLUMN_B_LIMITS) and its own feed points. The runs go one at a time, since each simulates the workload
 # and solves both rails. Every offset is run even after a failure.
 column-b-drop-top: column-b-feed-points
 	@status=0; \
 	for name in $(COLUMN_B_OFFSETS); do \
-	    sed 's#^include = .*#include = ["signoff/nle.limits.toml", "$(COLUMN_B_RESULTS)/'$$name'.power.toml"]#' \
+	    sed 's#^include = .*#include = ["$(COLUMN_B_LIMITS)", "$(COLUMN_B_RESULTS)/'$$name'.power.toml"]#' \
 	        $(COLUMN_B_CONFIG) > $(COLUMN_B_RESULTS)/$$name.toml; \
 	    echo "column B: drop at $$name"; \
 	    $(SIGNOFF) run $(COLUMN_B_RESULTS)/$$name.toml --only ir -v -j $(COLUMN_B_CORES) --out $(COLUMN_B_RESULTS)/ir_$$name \
@@ -100,7 +101,7 @@ column-b-drop-meco:
 
 # Every top side by side, each in a log of its own that is shown when all
 # have ended. Each top is run even after another has failed.
-COLUMN_B_TOPS ?= top eco meco
+COLUMN_B_TOPS ?= top eco meco fast
 
 column-b-drop:
 	@mkdir -p $(BUILD_ROOT)

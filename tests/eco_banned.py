@@ -36,6 +36,15 @@ def def_cells(text):
     return [cell for cell in components if CELL_NAME.search(cell)]
 
 
+def listed_names(path):
+    """Cell names of a banned list, one a line, such as the kit update's banned.txt."""
+    with open(path) as source:
+        names = {line.strip() for line in source if line.strip() and not line.lstrip().startswith("#")}
+    if not names:
+        raise CheckError("no cell names in the list")
+    return names
+
+
 def count_file(path, banned):
     with open(path) as source:
         text = source.read()
@@ -50,9 +59,19 @@ def main():
     parser.add_argument("files", nargs="+", help="Verilog netlists or DEF files")
     parser.add_argument("--expect", type=int, default=0,
                         help="banned instances that each file must hold (0 for a design after the ECO)")
+    parser.add_argument("--banned", metavar="LIST",
+                        help="banned cells, one a line, such as the kit update's banned.txt "
+                             "(default: the names that eco/kit_update.py bans)")
     arguments = parser.parse_args()
 
     banned = kit_update.all_banned_names()
+    if arguments.banned:
+        try:
+            banned = listed_names(arguments.banned)
+        except (CheckError, OSError) as error:
+            print(f"eco_banned: {arguments.banned}: {error}")
+            return 1
+        print(f"eco_banned: {len(banned)} banned cells listed in {arguments.banned}")
     failed = False
     for path in arguments.files:
         try:

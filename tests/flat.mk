@@ -9,6 +9,12 @@ FLAT_RESULTS ?= $(BUILD_ROOT)/flat
 FLAT_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
 FLAT_RC      ?= $(PLATFORM_DIR)/setRC.tcl
 FLAT_KIT     ?= $(PLATFORM_DIR)
+
+# Constraint sets of the top and the slice, each named as a path without
+# its mode; a speed grade gives its own
+FLAT_CONSTRAINT_SET       ?= constraints/nle
+FLAT_SLICE_CONSTRAINT_SET ?= constraints/nle_slice
+
 FLAT_MODES   := func shift
 FLAT_CORNERS := SS TT FF
 FLAT_VIEWS   := flat model
@@ -62,7 +68,7 @@ $(FLAT_RESULTS)/parasitics/nle_slice.%.spef: FORCE
 
 define flat_timing
 $(FLAT_RESULTS)/$(1)/$(2)/$(3).txt: $(FLAT_RESULTS)/parasitics/nle.$(2).spef $(FLAT_RESULTS)/parasitics/nle_slice.$(2).spef
-	$$(call flat_step,$(3) $(1) $(2),$$(call flat_session,$(2),$(3),$$(@D),constraints/nle.$(1).sdc,$(FLAT_RESULTS)/parasitics/nle_slice.$(2).spef),$$(basename $$@).log)
+	$$(call flat_step,$(3) $(1) $(2),$$(call flat_session,$(2),$(3),$$(@D),$(FLAT_CONSTRAINT_SET).$(1).sdc,$(FLAT_RESULTS)/parasitics/nle_slice.$(2).spef),$$(basename $$@).log)
 endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach view,$(FLAT_VIEWS), \
@@ -87,14 +93,15 @@ check-flat-timing: $(FLAT_FIGURES) flat-timing-self-test check-clock-balance
 FLAT_TEST := $(FLAT_RESULTS)/self_test
 
 # Each case must fail, and for the reason given: late delays raised until
-# setup fails, a slice SPEF of one net, and a mode without its figures.
+# setup fails, a slice SPEF of one net, and a mode without its figures. The
+# late case raises the delays of the constraint set under check.
 flat-timing-self-test: $(FLAT_RESULTS)/func/SS/model.txt $(FLAT_RESULTS)/parasitics/nle.SS.spef \
                        $(FLAT_RESULTS)/parasitics/nle_slice.SS.spef
 	@rm -rf $(FLAT_TEST)
 	@mkdir -p $(FLAT_TEST)/late/func/SS $(FLAT_TEST)/bare $(FLAT_TEST)/missing/func/SS
 	@echo "flat: self-test"
 
-	@$(call flat_session,SS,flat,$(FLAT_TEST)/late/func/SS,tests/cases/flat_timing_late.sdc,$(FLAT_RESULTS)/parasitics/nle_slice.SS.spef) \
+	@FLAT_LATE_BASE=$(FLAT_CONSTRAINT_SET).func.sdc $(call flat_session,SS,flat,$(FLAT_TEST)/late/func/SS,tests/cases/flat_timing_late.sdc,$(FLAT_RESULTS)/parasitics/nle_slice.SS.spef) \
 	    $(LAYOUT) $(FLAT_SCRIPT) > $(FLAT_TEST)/late/func/SS/flat.log 2>&1 || { tail -20 $(FLAT_TEST)/late/func/SS/flat.log; exit 1; }
 	@cp $(FLAT_RESULTS)/func/SS/model.txt $(FLAT_TEST)/late/func/SS/
 	@! $(call flat_table,$(FLAT_TEST)/late,func,SS) $(LAYOUT) $(FLAT_SCRIPT) > $(FLAT_TEST)/late/table.log 2>&1 \
@@ -103,7 +110,7 @@ flat-timing-self-test: $(FLAT_RESULTS)/func/SS/model.txt $(FLAT_RESULTS)/parasit
 	    || { echo "self-test: late delays failed for another reason"; tail -20 $(FLAT_TEST)/late/table.log; exit 1; }
 	@echo "      late delays: failed as they must"
 
-	@! $(call flat_session,SS,flat,$(FLAT_TEST)/bare,constraints/nle.func.sdc,tests/cases/flat_timing_bare.spef) \
+	@! $(call flat_session,SS,flat,$(FLAT_TEST)/bare,$(FLAT_CONSTRAINT_SET).func.sdc,tests/cases/flat_timing_bare.spef) \
 	    $(LAYOUT) $(FLAT_SCRIPT) > $(FLAT_TEST)/bare/flat.log 2>&1 \
 	    || { echo "self-test: a slice SPEF of one net passed"; exit 1; }
 	@grep -q "^FAIL  .* loaded drivers unannotated" $(FLAT_TEST)/bare/flat.log \
@@ -125,7 +132,7 @@ flat-timing-self-test: $(FLAT_RESULTS)/func/SS/model.txt $(FLAT_RESULTS)/parasit
 # slice pins against the slice's timing views, and the slice's own run its
 # registers as it was built.
 arrival_session = ARRIVAL_CORNER=$(1) ARRIVAL_VIEW=$(2) ARRIVAL_OUTPUT=$(3) \
-                  ARRIVAL_SDC=constraints/$(if $(filter slice,$(2)),nle_slice,nle).func.sdc \
+                  ARRIVAL_SDC=$(if $(filter slice,$(2)),$(FLAT_SLICE_CONSTRAINT_SET),$(FLAT_CONSTRAINT_SET)).func.sdc \
                   ARRIVAL_TOP_NETLIST=$(FLAT_TOP)/nle.v ARRIVAL_TOP_SPEF=$(FLAT_RESULTS)/parasitics/nle.$(1).spef \
                   ARRIVAL_SLICE_NETLIST=$(FLAT_SLICE)/final/nle_slice.v \
                   ARRIVAL_SLICE_SPEF=$(FLAT_RESULTS)/parasitics/nle_slice.$(1).spef \

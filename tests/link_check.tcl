@@ -50,6 +50,14 @@ for {set index 0} {$index < 48} {incr index} {
     lappend bits "data\[$index\]"
 }
 
+# A speed grade gives its own core period (LINK_PERIOD, ps).
+if {[info exists ::env(LINK_PERIOD)] && $::env(LINK_PERIOD) ne ""} {
+    set clock_period $::env(LINK_PERIOD)
+    if {![string is double -strict $clock_period] || $clock_period <= 0} {
+        fail "LINK_PERIOD is '$clock_period', not a period in ps"
+    }
+}
+
 # Sending and receiving pins and blocks of each direction. The block below
 # is u_block and its north neighbor u_north, in a column and across a fold
 # alike.

@@ -12,6 +12,9 @@ LINK_RC      ?= $(PLATFORM_DIR)/setRC.tcl
 LINK_RESULTS ?= $(BUILD_ROOT)/links
 LINK_SCRIPT  := tests/link_check.tcl
 
+# Period of the blocks' core clock (ps); a speed grade gives its own.
+LINK_PERIOD  ?= 975.6
+
 # The check reads only Liberty, Verilog and SPEF, so the layout tool runs
 # it as a timer alone.
 LINK_TIMER   ?= $(LAYOUT)
@@ -25,7 +28,7 @@ LINK_TIMER   ?= $(LAYOUT)
 # Arguments: step, hand-off folder, view, results folder, pairing and RC
 # file. Further variables go before the call.
 link_step = LINK_STEP=$(1) LINK_VIEW=$(2)/$(3) LINK_FOLDER=$(4)/$(3) LINK_PAIRING=$(5) LINK_RC=$(6) \
-            PLATFORM_DIR=$(PLATFORM_DIR) $(LINK_TIMER) $(LINK_SCRIPT)
+            LINK_PERIOD=$(LINK_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) $(LINK_TIMER) $(LINK_SCRIPT)
 
 link_table = LINK_STEP=table LINK_RESULTS=$(1) LINK_VIEWS="$(2)" LINK_PAIRING=$(3) $(LINK_TIMER) $(LINK_SCRIPT)
 

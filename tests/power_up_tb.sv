@@ -14,6 +14,10 @@ module power_up_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4E4C4501;
 
+  // A later revision's RTL gives its own ID as +id=HEX (tests/fast.mk).
+  logic [31:0] id_value = ID_VALUE;
+  initial void'($value$plusargs("id=%h", id_value));
+
   localparam logic [7:0] ADDRESS_ID        = 8'h00;
   localparam logic [7:0] ADDRESS_CTRL      = 8'h01;
   localparam logic [7:0] ADDRESS_DELAY     = 8'h02;
@@ -374,7 +378,7 @@ module power_up_tb;
 
     // Configuration after power-up, streams idle
     read_register(ADDRESS_ID, value);
-    if (value !== ID_VALUE) fail($sformatf("ID read %h", value));
+    if (value !== id_value) fail($sformatf("ID read %h", value));
     write_register(ADDRESS_DELAY, delay);
     delay_edge  = edge_count;
     model.delay = delay;

@@ -56,6 +56,39 @@ proc check_utilization {target tolerance} {
         [format "%.2f%% against %.0f%% +- %.1f" [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $tolerance}]]
 }
 
+# Cells and macros over the core, taps left out, as check_utilization
+# measures it
+proc utilization {} {
+    set block [ord::get_db_block]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[is_physical $inst]} continue
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set core [$block getCoreArea]
+    expr {$area / ([microns [$core dx]] * [microns [$core dy]])}
+}
+
+# The same measure against an upper bound alone
+proc check_utilization_at_most {limit} {
+    set utilization [utilization]
+    check "utilization bound" [expr {$utilization <= $limit}] \
+        [format "%.2f%%, at most %.1f%%" [expr {100 * $utilization}] [expr {100 * $limit}]]
+}
+
+# Die and core sizes in um, each within a database unit of those given
+proc check_outline_size {die_width die_height core_width core_height} {
+    set block [ord::get_db_block]
+    set unit  [$block getDbUnitsPerMicron]
+    foreach {name box width height} [list die [$block getDieArea] $die_width $die_height \
+                                          core [$block getCoreArea] $core_width $core_height] {
+        set equal [expr {abs([$box dx] - $width * $unit) <= 1 && abs([$box dy] - $height * $unit) <= 1}]
+        check "$name size" $equal [format "%.3f x %.3f um, wanted %.3f x %.3f" \
+            [microns [$box dx]] [microns [$box dy]] $width $height]
+    }
+}
+
 # Each macro in its orientation, against the core edges named (east, south
 # and so on) within one row.
 proc check_macro {master orientation edges} {

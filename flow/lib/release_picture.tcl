@@ -17,6 +17,8 @@ set pictures {
     nle_routed           {nle/final/nle.def                 nle_slice/views/nle_slice.lef}
     nle_slice_before_eco {nle_slice/final/nle_slice.def     {}}
     nle_slice_eco        {nle_slice_eco/final/nle_slice.def {}}
+    nle_slice_fast       {nle_slice_fast/final/nle_slice.def {}}
+    nle_fast             {nle_fast/final/nle.def            nle_slice_fast/views/nle_slice.lef}
 }
 if {![dict exists $pictures $picture]} {
     error "unknown picture $picture"
@@ -42,7 +44,7 @@ set area  [list -1 -1 [expr {[$die xMax] / $dbu + 1}] [expr {[$die yMax] / $dbu 
 # would hide the cells, and the pair also the fill cells, so that the
 # marked cells stand on a dark ground.
 set options {}
-if {$picture ne "nle_slice_routed"} {
+if {$picture ni {nle_slice_routed nle_slice_fast}} {
     foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
         lappend options -display_option [list Layers/$layer false]
     }
@@ -114,7 +116,7 @@ if {$picture eq "nle_slice_eco"} {
 
 # The routed pictures mark the level's own spare cells in magenta. The
 # ECO's pair keeps its two colours for the cells that the ECO changed.
-if {$picture in {nle_slice_routed nle_routed}} {
+if {$picture in {nle_slice_routed nle_routed nle_slice_fast nle_fast}} {
     puts "marked: [mark_spares 3] spare cells"
 }
 

@@ -7,6 +7,15 @@ source flow/nle/outline.tcl
 source flow/lib/checks.tcl
 
 set stage $::env(CHECK_STAGE)
+
+# CHECK_ONLY=channels runs the channel check and its self-test alone, on a
+# finished top whose other checks run on its floorplan and placement
+# (tests/fast.mk).
+set check_only [expr {[info exists ::env(CHECK_ONLY)] ? $::env(CHECK_ONLY) : ""}]
+if {$check_only ni {"" channels}} {
+    error "CHECK_ONLY=$check_only: only channels can run alone"
+}
+
 read_top_lefs
 read_def $flow_results/$stage/$flow_level.def
 set block [ord::get_db_block]
@@ -368,8 +377,12 @@ proc run_checks {stage layers} {
 }
 
 set layers [list signal $signal_layers clock $clock_layers]
-run_checks $stage $layers
-report_figures
+if {$check_only eq "channels"} {
+    check_channels
+} else {
+    run_checks $stage $layers
+    report_figures
+}
 lassign [check_counts] passed failed
 
 # ----------------------------------------------------------------------------
@@ -385,7 +398,8 @@ set flops  [cells_where { string match SDF* [[$inst getMaster] getName] }]
 
 set spoiled 0
 proc expect_failure {name script} {
-    global spoiled
+    global spoiled check_only
+    if {$check_only eq "channels" && $name ne "channel"} return
     lassign [check_counts] passed_before failed_before
     uplevel #0 $script
     lassign [check_counts] passed_after failed_after

@@ -19,6 +19,19 @@ set target_chains      {0 1 2 3}
 set target_layers      {M1 M6}
 set target_keepout     2.0
 
+# A speed grade whose outline is frozen to the base's gives the die and core
+# sizes in um (CHECK_OUTLINE: die width and height, core width and height)
+# and a bound on the starting utilization (CHECK_UTILIZATION_LIMIT), which
+# replace the target utilization (tests/fast.mk).
+set frozen_outline {}
+if {[info exists ::env(CHECK_OUTLINE)] && [string trim $::env(CHECK_OUTLINE)] ne ""} {
+    set frozen_outline $::env(CHECK_OUTLINE)
+    set utilization_limit $::env(CHECK_UTILIZATION_LIMIT)
+    if {[llength $frozen_outline] != 4 || ![string is double -strict $utilization_limit]} {
+        error "CHECK_OUTLINE needs four sizes and CHECK_UTILIZATION_LIMIT a number"
+    }
+}
+
 # Spare flops stay off the chains, with clock and data tied, until a metal
 # change uses one.
 set scan_exempt        {spare_*}
@@ -55,7 +68,12 @@ set copy_target  [window_copy_target]
 # Checks of the design as built
 # ----------------------------------------------------------------------------
 
-if {$stage eq "floorplan"} {
+if {[llength $frozen_outline]} {
+    check_outline_size {*}$frozen_outline
+    if {$stage eq "floorplan"} {
+        check_utilization_at_most $utilization_limit
+    }
+} elseif {$stage eq "floorplan"} {
     check_utilization $target_utilization 0.005
 }
 check_macro fakeram7_128x64 R0 {east south}
@@ -95,7 +113,29 @@ proc expect_failure {name script} {
     }
 }
 
-if {$stage eq "floorplan"} {
+if {[llength $frozen_outline]} {
+    # A die a micron narrower, and buffers added past the bound, as a
+    # synthesis of more area in the same outline would add them
+    expect_failure outline {
+        set die [$block getDieArea]
+        set box [odb::Rect]
+        $box init [$die xMin] [$die yMin] [expr {[$die xMax] - $unit}] [$die yMax]
+        $block setDieArea $box
+        check_outline_size {*}$frozen_outline
+    }
+    if {$stage eq "floorplan"} {
+        expect_failure "utilization bound" {
+            set core   [$block getCoreArea]
+            set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+            set extra  [expr {($utilization_limit - [utilization]) * [microns [$core dx]] * [microns [$core dy]]}]
+            set count  [expr {max(1, int(ceil($extra / ([microns [$buffer getWidth]] * [microns [$buffer getHeight]]))) + 1)}]
+            for {set index 0} {$index < $count} {incr index} {
+                odb::dbInst_create $block $buffer spoiled_buffer_$index
+            }
+            check_utilization_at_most $utilization_limit
+        }
+    }
+} elseif {$stage eq "floorplan"} {
     expect_failure utilization {
         foreach inst [lrange $logic 0 999] {
             odb::dbInst_destroy $inst
