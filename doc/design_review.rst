@@ -540,3 +540,89 @@ the plan with the figures of release 1.2.
        their own within about 4 um.
      - ``runs/meco_patch_timing.rst``, and setup at SS under the raised
        capacitance in the ``nle_slice_meco`` sign-off run.
+
+5 Review of the 1.1 GHz speed grade
+===================================
+
+Release 1.4 adds a 1.1 GHz speed grade (909.1 ps) of revision 2 as the
+levels ``nle_slice_fast`` and ``nle_fast``, built on the updated kit from
+synthesis on, with the ports, pin order, outlines and slice and memory
+places of release 1.3's base. The five cases below are the review of the
+speed grade's plan, each with the fix that the plan then took.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - On the updated kit the slice, the top and the flat timing start 50
+       to 63 ps short at 909.1 ps. The first RTL changes that the plan
+       allowed, a moved stage boundary and a stage added off the latency
+       path, shorten none of the three long paths: the kernel array's
+       wires, the coefficient store's read-modify-write in one cycle
+       (section 6), and the overlap chain from the inner corner to the
+       output registers at the west end, which has no stage to spare at the
+       wrap (section 5.3).
+     - high
+     - Logic may be duplicated or restructured within a stage, and every
+       path keeps its stage count. The store loop and the overlap chain
+       must close by layout, so their slack after placement is read first
+       and decides whether the grade goes on.
+     - The speed grade's placement run record, which gives the worst paths
+       of each class. Setup at SS in the ``nle_slice_fast`` and ``nle_fast``
+       sign-off runs, and the flat timing check at 909.1 ps.
+   * - G2
+     - A stage added ahead of the sample delay line needs the memory to be
+       read at a distance of L + 6. The locked bench asserts a read
+       distance of 2 floor(L/2) + 3 at the memory, so
+       ``nle_sample_delay_check.read_distance`` fires at every ``DELAY``,
+       or else the samples pair with their soft symbols one cycle late.
+     - high
+     - No stage is added on the sample path, which keeps its three stages
+       to the slice and its delay of L + 7 cycles (section 5.2).
+     - The locked bench at ``nle_slice_fast`` and ``nle_fast``, with runs at
+       ``DELAY`` 0, 97 and 240.
+   * - G3
+     - Cost bounds scaled from the kit-ECO'd slice (36,100 cells) break the
+       specification's own size check, which holds the final size within
+       20% of 28,440 cells a slice and within 10% of 134,726 in all
+       (section 9.4). A slice at that bound fails it, and four slices and
+       a top at the bounds come to 13% over.
+     - high
+     - The speed grade's planned size is set from its first synthesis on
+       the updated kit, with the reason written beside it. The bounds are
+       34,100 cells and 4,400 um2 of cell area for a slice, and 25,150
+       cells for the top's own.
+     - ``check-targets`` of the speed grade, which must be seen to fail on
+       a count over its bound.
+   * - G4
+     - The frozen outline (7,709 um2 of slice core) cannot keep the
+       starting utilization of 46%. Synthesis at 909.1 ps without the
+       banned gates gives a larger netlist (in release 1.2 the banned
+       cells' replacement alone added 15% of area), and 4,600 um2 of cells
+       with the memory would fill 64% of a core whose kernel array is
+       wire-bound.
+     - high
+     - The frozen outline replaces 46% as the speed grade's floorplan
+       target, so that the grade drops into the same chip floorplan. The
+       starting utilization is measured and bounded at a density that
+       placement has shown to route, and the slice's cell area is bounded
+       at 4,400 um2.
+     - ``check-floorplan`` of ``nle_slice_fast`` with its measured bound,
+       and the placement's congestion and global-route overflow in the
+       speed grade's run record.
+   * - G5
+     - The copy of the LMS clock gate paid 4.7 ps of the launch-late skew
+       (``runs/top_tree_skew.rst``, sections 8 and 10), but with it the project's
+       equivalence step ends without an answer (exit 2), because it finds
+       no partner for the copy's registers. A later metal change of the
+       speed grade needs that step, so its spare cells could not be used.
+     - medium
+     - The copy stays out of the speed grade.
+     - Equivalence of the speed grade's final netlists at both levels in
+       its release run.

@@ -58,14 +58,45 @@ each ECO, the flat timing of the top with the clock balance before and
 after the kit ECO and after the metal ECO, the hand-off views, the link
 check on all three tops, and the drop at column B's offsets on all three
 tops. The verdicts and figures are in ``runs/release_1_3.rst``, and the
-README's tables give them.
+README's table of the 1.025 GHz grade gives them against every target.
 
 The rows of ``runs/signoff.csv`` that the run compared were written by
 whole ``--record`` runs of each configuration on a working build of the
 same layout inputs (``runs/release_1_3_base.rst``, sections 5 and 7), and
 the release run gave the same figures.
 
-1.3 Open items
+1.3 Metal ECO
+-------------
+
+The metal ECO of the slice used 32 spare cells of the output clusters,
+left 324 spare logic cells and changed 73 nets, whose new shapes lie on M1
+to M4 and V1 to V3 alone. The worst of the changed nets has +2.4 ps of
+setup at SS in the flow's own timing, and the sign-off command reads
++16.4 ps for the whole slice. The top's metal ECO set the revision byte to
+0x02 by moving the loads of two revision nets onto each other's tie cells,
+and used no spare (225 spare logic cells left).
+
+The picture below is the metal-ECO'd slice of the release run, drawn by
+``make LEVEL=nle_slice meco`` (``eco/meco_picture.tcl``), with the used
+spares and the rerouted nets in yellow.
+
+.. image:: images/nle_slice_meco.png
+   :alt: routed slice after revision 2's metal ECO, the used spares and the
+         rerouted nets marked yellow near the output registers
+
+The pictures below were drawn by ``make release-pictures`` from the same
+run's databases. They show the routed slice before the kit ECO and after
+it at the same scale, with the cells that the ECO added in green and those
+that it put on another master in yellow.
+
+.. image:: images/nle_slice_before_eco.png
+   :alt: routed slice before the kit-update ECO
+
+.. image:: images/nle_slice_eco.png
+   :alt: routed slice after the ECO, added cells marked green and changed
+         cells yellow
+
+1.4 Open items
 --------------
 
 ``signoff/pending`` holds two rows of the project's own, which the
@@ -99,7 +130,9 @@ allows for that check; ``equiv`` proves every register.
 Release 1.2 is commit ``9e93036``. It reworks the kit-update ECO of
 both levels for power and area, changes neither the RTL nor the bench, and
 rebuilds the top with the register file's read path clocked from one
-branch of its tree.
+branch of its tree. The RTL is that of release 1.1, frozen at commit
+``c71b9e0`` (specification, section 12), and the bench is frozen at commit
+``3509175``.
 
 * The slice ECO takes each banned gate's form from the start's slack
   (absorbed lone inverters, unit-drive twins only with 45 ps at both ends,
@@ -115,7 +148,8 @@ branch of its tree.
   (``runs/top_tree_skew.rst``).
 * The top's hold repairs, in its flow and its ECO, pad only the ends that
   miss their margin, which takes 293 hold buffers of the global-route
-  repair out of the top (``runs/top_tree_skew.rst``, sections 6 and 7).
+  repair out of the top, so that it adds 152 where it added 445
+  (``runs/top_tree_skew.rst``, sections 6 and 7).
 * The link check pairs pins by name as well as by position, and shows the
   miss of release 1.0's south overlap outputs
   (``runs/links_release_1_0.rst``); ``make release-pictures`` draws the
@@ -134,8 +168,8 @@ SIGNOFF PASS with the release bars, their ``record`` checks included, and
 every own check passed: floorplan and stage checks, scan shift, four-state,
 power-up, assertion and bench-case runs, the flat timing of the top before
 and after the ECO with the clock balance, the hand-off views and the link
-check. The verdicts and figures are in ``runs/release_1_2.rst``, and the
-README's tables give them.
+check. The verdicts and figures are in ``runs/release_1_2.rst``, and
+section 2.3 gives them against the targets.
 
 The rows of ``runs/signoff.csv`` that the release run compared are
 release 1.1's for the slice and the top, and for the ECOs those of whole
@@ -148,7 +182,93 @@ run of ``de1099c``, before that change, passed as well, and a first one of
 ``e16bfae`` stopped at the slice ECO's ``record`` check
 (``runs/release_1_2.rst``).
 
-2.3 Open items
+2.3 Figures
+-----------
+
+The table below gives the cells, area, power and SLVT share of each level
+of the release run before and after the ECO, with release 1.1's ECO and the
+floor that the ECO's replacement alone sets (``runs/slice_eco_cost.rst``,
+``runs/top_tree_skew.rst``). Power is the sign-off command's at TT, and the
+top's figure holds the slices and memories.
+
+============== ======== =========== ========= ======= ================= ==============================
+Level          Cells    Cell area   Power     SLVT    Release 1.1       Floor: replacement alone
+============== ======== =========== ========= ======= ================= ==============================
+slice          27,983   3,570 um2   16.6 mW   3.4%    same              n/a
+slice, ECO     32,156   4,139 um2   18.5 mW   2.3%    34,807, 19.4 mW   31,082 cells, 4,095 um2, 2.5%
+top            20,443   2,868 um2   96.7 mW   0.1%    20,657, 96.7 mW   n/a
+top, ECO       21,383   3,108 um2   104.7 mW  0.8%    22,289, 108.6 mW  n/a
+============== ======== =========== ========= ======= ================= ==============================
+
+Against release 1.1's ECO, the slice ECO has 7.6% fewer cells, 6.4% less
+cell area and 4.8% less power, and its SLVT share fell from 13.0% to 2.3%.
+The top ECO has 4.1% fewer cells and 3.6% less power, and its SLVT share
+fell from 6.7% to 0.8%. The top ECO's replacement alone was measured only
+on the build of release 1.2's first top (21,657 cells, 0.1% SLVT), not for
+area or power. Synthesis of release 1.1's RTL, which this release keeps,
+gave 26,321 cells for a slice and 14,184 for the top's own, within the
+requirements' estimates of 26,000 and 15,000.
+
+The table below gives the targets of the specification and of the release
+against the figures of the release run, unless a row names another run.
+
+======================================= ================ ================== ===========================
+Target                                  Limit            Measured           Check
+======================================= ================ ================== ===========================
+Throughput (positions per cycle)        at least 4       4.0                sign-off bench
+Latency, soft symbol to output          at most 14       13                 sign-off bench
+Slice setup slack, SS                   at least 0       +44.6 ps           ``nle_slice``
+Slice hold slack, FF                    at least 0       +12.1 ps           ``nle_slice``
+Slice static IR drop, each rail         0.5%             0.42%              ``nle_slice``
+Top setup slack, SS                     at least 0       +34.0 ps           ``nle``
+Top hold slack, FF                      at least 0       +6.0 ps            ``nle``
+Top static IR drop, each rail           1.5%             1.11%              ``nle``
+Overlap output time after the clock, SS at most 230 ps   151.8 ps           ``nle`` (output setup)
+Overlap output time after the clock, FF at least 25 ps   57.4 ps            ``nle`` (output hold)
+Overlap output time after the ECO       230, 25 ps       151.4, 58.8 ps     ``nle_eco``
+Links in a column, setup and hold       at least 0       +351.2, +52.8 ps   ``check-links``
+Links at the fold, setup and hold       at least 0       +280.6, +78.8 ps   ``check-links``
+Links after the ECO, worst              at least 0       +233.2, +51.9 ps   ``check-links``
+Flat setup and hold, SS                 at least 0       +23.9, +15.6 ps    ``check-flat-timing``
+Flat hold, TT and FF                    at least 0       +11.2, +3.5 ps     ``check-flat-timing``
+Clock balance, slices against top       within 10 ps     -2.4 to +3.2 ps    ``check-flat-timing``
+Slice cells, final                      28,000 planned   27,983             ``check-targets``
+Top cells of its own, final             20,600 planned   20,443             ``check-targets``
+Cells in all, final                     132,600 planned  132,375            ``check-targets``
+Slice starting utilization              46%              45.98%             ``check-targets``
+SLVT share of cells, slice and top      at most 25%      3.4%, 0.1%         ``check-targets``
+Slice and top outline (die area)        7,905, 84,760    7,902, 84,756 um2  sign-off goals
+Channels between slices                 at most 12 um    9.99 um            ``check-floorplan``
+Notch share of the bounding box         about 25%        24.7%              ``check-floorplan``
+Top IR drop at column B's bump offsets  1.5%             1.19%, ECO 1.19%   ``column-b-drop`` (2)
+Banned cells after the ECO              0                0, 0               ``eco-banned``
+Slice setup and hold after the ECO      at least 0       +13.2, +13.1 ps    ``nle_slice_eco``
+Top setup and hold after the ECO        at least 0       +28.3, +8.6 ps     ``nle_eco``
+Flat setup SS, hold FF, after the ECO   at least 0       +5.8, +4.0 ps      ``check-flat-timing-eco``
+Clock balance after the ECO             within 10 ps     -1.9 to +3.7 ps    ``check-flat-timing-eco``
+Slice ECO: cells                        32,827 (1)       32,156             ``nle_slice_eco``
+Slice ECO: cell area                    4,150 um2        4,138.7 um2        ``nle_slice_eco``
+Slice ECO: power                        18.5 mW          18.499 mW          ``nle_slice_eco``
+Slice ECO: SLVT share                   at most 5%       2.3%               ECO report
+Slice ECO: repair's share of cells      979              1,074 (missed)     ``runs/slice_eco_cost.rst``
+Top ECO: own cells                      21,700           21,383             ``nle_eco``
+Top ECO: SLVT share                     at most 2%       0.8%               ECO report
+======================================= ================ ================== ===========================
+
+(1) 31,500 in the release's targets. Release 1.1's replacement alone
+already had 31,871 cells, so the target is that figure plus 3%
+(``runs/slice_eco_cost.rst``).
+
+(2) Run on a working build of the same layout inputs, not in the release
+run (``runs/top_column_b_drop.rst``, section 9).
+
+The overlap output times count from the sign-off's reference register at
+the mean clock arrival, with OCV, and equal the budget less the slack of
+``output_setup`` and the hold requirement plus the slack of
+``output_hold``. The drop at column B's offsets gives the worst offset of
+each top (``runs/top_column_b_drop.rst``, section 9).
+
+2.4 Open items
 --------------
 
 ``signoff/pending`` holds two rows of the project's own, which the
@@ -159,15 +279,21 @@ sign-off command does not judge:
   ``runs/slice_eco_cost.rst``; the best figure, 929 at commit
   ``3035623``, left the top 8 cells over its own target.
 * ``top_lms_skew``: the LMS engine's paths into the coefficient store
-  still see the launch clock later than the capture clock. The targets
-  that it set for the top's ECO are met without fixing it.
+  still see the launch clock later than the capture clock (24.0 ps paid on
+  release 1.1's top, ``runs/top_tree_skew.rst``). The targets that it set
+  for the top's ECO are met without fixing it. The register file's read
+  path from ``coef_index`` now takes its clock from the same branch as its
+  capture, which comes 5.5 ps after the launch.
 
 Thin margins: the flat hold at FF is +3.5 ps before the ECO and +4.0 ps
-after it, and the slice ECO's flow ends at +5.9 ps of setup after the
-buffer trials (sign-off +13.2 ps), which the slices' minimum period check
-at the top's ECO repeats (+5.8 ps). The open items of
-release 1.1 below still apply. Its top ECO's SLVT share of 6.7% is 0.8%
-in this release.
+after it, and the flat setup at SS after the ECO is +5.8 ps, 9.6 ps under
+the reading with the slice models. The slice ECO's flow ends at +5.9 ps of
+setup after the buffer trials (sign-off +13.2 ps), which the slices'
+minimum period check at the top's ECO repeats (+5.8 ps). The drop at
+column B's offsets was not part of the release run, and was run on a
+working build of the same layout inputs (``runs/top_column_b_drop.rst``,
+section 9). The open items of release 1.1 below still apply. Its top ECO's
+SLVT share of 6.7% is 0.8% in this release.
 
 3 Release 1.1
 =============
@@ -192,6 +318,15 @@ cells of routed paths still under 10 ps to a faster threshold voltage
 (``make check-links``), the power-up run, the banned-cell derivation, the
 ``ERRSCALE`` change run and the drop check at column B's bump offsets.
 
+The picture below shows the routed top's own wiring along the spine and
+the arm, without the supply nets, drawn from the build of the top with the
+overlap output registers.
+
+.. image:: images/nle_top_wires.png
+   :alt: routed wires of the top in the spine between the slice row and S0,
+         in the arm down to the snapshot memories, and the M7 overlap wires
+         across S0
+
 3.2 Build and judgement
 -----------------------
 
@@ -199,9 +334,10 @@ The release was judged by one run from a fresh clone with an empty build
 folder, ``make signoff SIGNOFF_FLAGS=--release``, which also builds the
 hand-off views and runs the link check. All four sign-off runs gave
 SIGNOFF PASS, and every own check passed, the flat timing of the top
-before and after the ECO included, in 113.4 minutes. The verdicts and
-figures are in ``runs/release_1_1.rst``, and the README's table gives
-them.
+before and after the ECO included, in 113.4 minutes. The link check timed
+every link between two blocks from the hand-off views in both directions,
+before and after the ECO, and passed them all. The verdicts and figures are
+in ``runs/release_1_1.rst``.
 
 A first release run of 1.1, of commit ``1e2c369``, gave SIGNOFF PASS at
 all four configurations but failed the flat timing check of the top (hold
@@ -252,7 +388,7 @@ release bars, and ran the own checks of both levels (floorplan, scan shift,
 four-state, bound assertions, targets, banned cells, and flat timing with
 the clock balance before and after the ECO). All four runs gave SIGNOFF
 PASS and every own check passed, in 62.5 minutes. The verdicts and figures
-are in ``runs/release_1_0.rst``, and the README's table gives them.
+are in ``runs/release_1_0.rst``.
 
 4.3 Open items
 --------------
@@ -263,7 +399,9 @@ check, and each is written down where it is measured.
 * The overlap outputs keep the specification's 350 ps budget. A link
   between two blocks closes only if the chip times it across both blocks,
   because the plan's 250 ps budget made the top's ECO miss setup
-  (``runs/top_overlap_budget.rst``).
+  (``runs/top_overlap_budget.rst``). Timed later from the release's
+  hand-off views, the south column link misses setup by 195.0 ps
+  (``runs/links_release_1_0.rst``).
 * Every figure that touches a memory rests on the kit's typical-only
   memory views with a 10% derate, and power and IR drop are estimates.
 * The sign-off DRC reads a fifth of each die's 10 um windows.

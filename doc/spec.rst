@@ -882,3 +882,108 @@ reach each of the following at least once, and fails otherwise:
   of -8 - 8j, so that the error formed from -128 (-8) differs from one formed
   from the clipped -127 (-7) and the coefficients read after the engine's
   buffer tell the two apart
+
+14 Speed grade at 1.1 GHz
+=========================
+
+A speed grade of revision 2 runs the core clock at 1.1 GHz (909.1 ps) for
+140.8 GBd over 128 positions. It has the function of section 13.1, the
+ports and pin order of sections 3 and 9.2, the outlines, slice and memory
+places of section 9.1 and the latency of section 5.1, so that it drops into
+the same chip floorplan and the second-pass decoder sees the same 13
+cycles. ``ID`` reads ``0x4E4C4502`` in both grades, because their function
+and registers are alike, and the chip's own device identity tells the
+grades apart. The levels are ``nle_slice_fast`` and ``nle_fast``, built by
+``make LEVEL=nle_slice GRADE=fast`` and ``make LEVEL=nle GRADE=fast``.
+
+The speed grade is a new mask set made after the kit update of section 11,
+so it is built on the updated kit from synthesis on. Synthesis and layout
+read the Liberty without the banned cells, and every extraction and the
+placer's layer RC take the raised M2 to M5 capacitance. It needs no
+kit-update ECO, and it carries the spare cells and revision tie cells of
+section 9.6.
+
+14.1 Clocks and budgets
+-----------------------
+
+The configuration clock, scan shift, uncertainty and OCV are those of
+section 2.1 and the requirements. The core-clock port budgets keep their
+share of the period, so each is the 1.025 GHz budget times 909.1 / 975.6,
+and every ``set_max_delay`` that stands for one core period becomes 909.1
+ps. The table below gives the figures of both grades.
+
+=============================== ============ ============
+Figure                          1.025 GHz    1.1 GHz
+=============================== ============ ============
+core clock period               975.6 ps     909.1 ps
+samples in                      490 ps       457 ps
+soft symbols in                 390 ps       363 ps
+overlap in and out              350 ps       326 ps
+corrected samples out           440 ps       410 ps
+overlap output time, SS         230 ps       214 ps
+overlap output time, FF         25 ps        25 ps
+scan ports at speed             200 ps       182 ps
+crossings and reset inputs      975.6 ps     909.1 ps
+slice inputs                    550 ps       512 ps
+slice outputs                   500 ps       466 ps
+=============================== ============ ============
+
+The overlap output time follows section 9.5. The neighbor's input budget
+of 326 ps, less the longest link (86 ps, a fold) and the 25 ps of skew
+allowed between blocks, gives 215 ps, which is taken as 214 ps. The scan
+ports keep a fifth of the core period. The slice's partition budgets keep
+their share of the period as well, so the slice has the same part of each
+cycle for its own logic behind and ahead of its pins, and the flat timing
+of the hierarchy at 909.1 ps shows that the top's share then closes.
+
+Memory power for IR drop is the power of section 9.3 scaled by the clock
+ratio 1.1 / 1.025, because a memory's power is mostly that of its
+accesses: 1.61 mW per 128x64, 2.69 mW per 64x256 and 0.65 mW per 64x28.
+
+14.2 Outline and size
+---------------------
+
+The slice keeps the core of section 9.1 (101.250 x 76.140 um) in place of
+the 46% starting utilization, because the grade must drop into the same
+top. Synthesis at 909.1 ps on the updated kit gives 3,893.6 um2 of cells
+and memory, so the starting utilization is 50.5%. Placement at that start
+grew to 56% with the scan swap and repair, and global routing then ended
+without overflow, with its tightest area at 75% of what detailed routing
+can fill. The floorplan check therefore holds the starting utilization of
+the speed grade to at most 52%.
+
+The planned size is set from the first synthesis on the updated kit, which
+gives 27,554 cells for a slice and 14,534 of the top's own. The cells that
+layout adds by class (section 9.4) do not depend on the kit's banned cells,
+so the classes of release 1.3's base are added as they stand: 1,662 in a
+slice and 6,519 in the top, with the 440 and 366 spare cells. The planned
+size is therefore 29,660 cells a slice, 21,420 of the top's own and
+140,060 in all, and the size checks of section 9.4 hold the final stage to
+them. The cost is bounded against release 1.3's kit-ECO'd figures, which
+are those of a design on the same kit at 975.6 ps. The table below gives
+the bounds.
+
+=============================== ============ ============
+Bound                           Slice        Top
+=============================== ============ ============
+cells of the level's own        34,100       25,150
+cell area                       4,400 um2    none
+power at TT                     20.8 mW      117 mW with slices
+                                             and memories
+SLVT share                      25%          25%
+=============================== ============ ============
+
+14.3 Pipeline
+-------------
+
+The speed grade keeps the stages of section 5.1 on every path and every
+port. No stage is added on the sample path, because the testbench checks
+the delay line's read distance at the memory, 2 floor(L/2) + 3 for a delay
+of L. The coefficient store's read-modify-write in one cycle and the
+overlap chain from the soft-symbol pins to the overlap output registers
+cannot take a stage, so they must close by layout. The copy of the LMS
+clock gate on the coefficient store's branch is left out, because the
+equivalence step cannot pair a copied clock gate and a later metal change
+of the grade needs that step. An RTL change that the speed grade needs
+stands in ``rtl/fast``, which only the grade's file lists name, on top of
+revision 2's patched copies.
