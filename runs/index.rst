@@ -155,6 +155,11 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 139   nle         flat timing PASS  +23.7      0      +2.0       n/a        n/a    n/a         ``release_1_3``
 140   nle         ECO flat PASS     +5.4       0      +4.5       n/a        n/a    n/a         ``release_1_3``
 141   nle         meco flat PASS    +3.3       0      +5.9       n/a        n/a    n/a         ``release_1_3``
+142   nle_slice   fast placement    +12.6      0      n/a        n/a        n/a    n/a         ``speed_grade``
+143   nle         fast placement    -1.1       -1.1   n/a        n/a        n/a    n/a         ``speed_grade``
+144   nle_slice   fast PASS         +39.5      0      +11.6      0          0      3,978 um2   ``speed_grade``
+145   nle         fast PASS         +35.6      0      +1.0       0          0      2,974 um2   ``speed_grade``
+146   nle         fast PASS         +38.8      0      +3.7       0          0      3,090 um2   ``speed_grade``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -236,3 +241,11 @@ on the GDS streamed again. Runs 116 to 120 are the base of release 1.3 with spar
 an empty build folder. Their WNS and hold are the flow's own figures at
 the final stage, the worst over the corners that the stage times, and not
 the sign-off command's.
+
+Runs 142 to 146 are the first layout of the 1.1 GHz speed grade
+(``nle_slice_fast`` and ``nle_fast``) on one working build, at placement
+from the flow's own reports and signed off by whole runs with
+``--record``. Run 146 is the top built again with a finer delay buffer
+and a hold margin of 15 ps, after run 145's flat timing failed; the
+slice's figures of run 144 were given again by a later run on the same
+layout.

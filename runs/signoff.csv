@@ -29,6 +29,21 @@ nle_eco,setup_slack_ns,0.024933
 nle_eco,synth_cells,15101
 nle_eco,timed_endpoints,19545
 nle_eco,wire_length_um,325974
+nle_fast,bench_latency_cycles,13
+nle_fast,bench_positions_per_cycle,4
+nle_fast,cell_area_um2,3090.22
+nle_fast,core_area_um2,84413.7
+nle_fast,die_area_um2,84755.5
+nle_fast,excepted_endpoints,724
+nle_fast,exceptions,7
+nle_fast,hold_slack_ns,0.003709
+nle_fast,max_delays_ns,0.9091
+nle_fast,period_ns,0.9091
+nle_fast,power_mw,107.753
+nle_fast,setup_slack_ns,0.038772
+nle_fast,synth_cells,14526
+nle_fast,timed_endpoints,19545
+nle_fast,wire_length_um,314492
 nle_meco,bench_latency_cycles,13
 nle_meco,bench_positions_per_cycle,4
 nle_meco,cell_area_um2,3047.66
@@ -72,6 +87,20 @@ nle_slice_eco,setup_slack_ns,0.017992
 nle_slice_eco,synth_cells,28602
 nle_slice_eco,timed_endpoints,14898
 nle_slice_eco,wire_length_um,126879
+nle_slice_fast,bench_latency_cycles,13
+nle_slice_fast,bench_positions_per_cycle,4
+nle_slice_fast,cell_area_um2,3977.93
+nle_slice_fast,core_area_um2,7709.18
+nle_slice_fast,die_area_um2,7901.92
+nle_slice_fast,excepted_endpoints,0
+nle_slice_fast,exceptions,1
+nle_slice_fast,hold_slack_ns,0.01156
+nle_slice_fast,period_ns,0.9091
+nle_slice_fast,power_mw,18.9614
+nle_slice_fast,setup_slack_ns,0.039515
+nle_slice_fast,synth_cells,27553
+nle_slice_fast,timed_endpoints,14898
+nle_slice_fast,wire_length_um,115890
 nle_slice_meco,bench_latency_cycles,13
 nle_slice_meco,bench_positions_per_cycle,4
 nle_slice_meco,cell_area_um2,4178.92
