@@ -440,13 +440,13 @@ include flow/fast.mk
 # ----------------------------------------------------------------------------
 
 # Instances of every stage built so far, by the step that added them, one
-# column a stage and the ECO's last. The databases are read as they stand
-# and never rebuilt for this.
+# column a stage and the ECO's last (a speed grade has no ECO). The
+# databases are read as they stand and never rebuilt for this.
 CELL_STAGES := floorplan scan place cts global_route route final
 CELL_FOLDER := $(RESULTS)/cell_classes
 CELL_COLUMNS = $(if $(wildcard $(RESULTS)/synthesis/$(LEVEL).v),synthesis) \
                $(foreach stage,$(CELL_STAGES),$(if $(wildcard $(RESULTS)/$(stage)/$(LEVEL).odb),$(stage))) \
-               $(foreach stage,route final,$(if $(wildcard $(ECO_RESULTS)/$(stage)/$(LEVEL).odb),eco_$(stage)))
+               $(if $(GRADE),,$(foreach stage,route final,$(if $(wildcard $(ECO_RESULTS)/$(stage)/$(LEVEL).odb),eco_$(stage))))
 
 cell_input = $(if $(filter synthesis,$(1)),$(RESULTS)/synthesis/$(LEVEL).v, \
                $(if $(filter eco_%,$(1)),$(ECO_RESULTS)/$(1:eco_%=%),$(RESULTS)/$(1))/$(LEVEL).odb)

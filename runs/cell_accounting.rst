@@ -141,3 +141,31 @@ and 366 cells, 32.6 um2 and 28.4 nW to the top's own, so the planned size
 is raised by these counts to 28,440, 20,966 and 134,726 cells. The slice's
 other classes hold 224 more cells than release 1.2, most of them setup
 repair behind the clock tree.
+
+The 1.1 GHz speed grade is synthesized on the updated kit at 909.1 ps and
+has no ECO. The table below gives its final stage by class from ``make
+LEVEL=... GRADE=fast cell-classes`` on the working build of commit
+``0022f43`` (``runs/speed_grade.rst``), the top's second build.
+
+===================== ========= =========
+Class                 Slice     Top
+===================== ========= =========
+logic                 24,280    10,801
+scan flops            2,920     3,307
+port buffers          267       612
+slew and load repair  891       2,641
+setup repair          601       4,296
+hold buffers          636       495
+clock tree and gates  108       394
+tie cells             2         206
+spare cells           517       300
+**cells**             30,222    23,052
+===================== ========= =========
+
+Synthesis gave 27,553 cells for a slice and 14,526 for the top's own (the
+memories and slice boxes left out), and layout added 2,669 and 8,526.
+Against release 1.3's base the slice holds 1,118 more logic cells and 254
+more hold buffers, and the top 1,728 more setup repair cells, most of them
+from the global-route repair of the second build (section 7 of the
+record). Each level stays within its bound (34,100 and 25,150) and within
+20% of its planned size (29,660 and 21,420).

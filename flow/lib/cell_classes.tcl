@@ -64,7 +64,7 @@ set rules {
     clock_gates       {[regexp {^ICG} $master]}
     tie_cells         {[regexp {^TIE(HI|LO)x} $master] && ![string match spare_* $name]}
     port_buffers      {[regexp {^(input|output)\d+$|^scan_out\[\d+\]_buffer$} $name]}
-    electrical_repair {[regexp {^(load_slew|max_length|max_cap|wire)\d+$} $name] || [rebuffer $name before]}
+    electrical_repair {[regexp {^(load_slew|max_length|max_cap|wire|eco_slew)\d+$} $name] || [rebuffer $name before]}
     setup_repair      {[regexp {^remap\d+$} $name] || [rebuffer $name after]}
     hold_buffers      {[regexp {^hold\d+$} $name]}
     clock_tree        {[regexp {^clkbuf_} $name] && ![regexp {_scan_en$} $name]}
