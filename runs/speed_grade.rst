@@ -232,14 +232,36 @@ lines, and each final netlist was compared with those of release 1.3's
 release run (build folder ``/var/cache/nle-rel13-build``): all twelve
 files are equal.
 
-10 Own checks
-=============
+10 Own checks and CI
+====================
 
 On the top's second build the flat timing (``make
 check-flat-timing-fast``), the link check of the hand-off views (``make
-handoff-fast check-links-fast``) and the drop at column B's offsets (``make
-column-b-drop-fast``) were run, with the results in section 7 and the
-README. The banned-cell check passed on the first build's netlists. The
-other own checks of the grade (``make fast-checks``) ran on the first build
-while they were written, and are run on the second build in the release
-run.
+handoff-fast check-links-fast``), the targets (``make check-targets-fast``)
+and the drop at column B's offsets (``make column-b-drop-fast``, 48
+minutes) were run, and all passed. The table below gives their figures.
+
+=============================== ==========================================
+Check                           Figure
+=============================== ==========================================
+flat timing                     setup +20.0 ps at SS, hold +2.8 ps at FF
+clock balance                   -1.1 to +0.0 ps
+links, worst                    setup +321.0 ps (fold south), hold +59.3
+                                ps (column south)
+column B's offsets, worst       1.282% on VDD at ``shift_40_10``
+column B's own offset           1.152% on VDD, 1.140% on VSS
+targets                         slice 30,222 cells (+1.9% of plan), top
+                                23,052 (+7.6%), in all 143,940 (+2.8%)
+power against the bounds        18.961 and 107.753 mW at TT
+=============================== ==========================================
+
+The banned-cell check passed on the first build's netlists. The scan,
+four-state and floorplan checks of the grade (``make fast-checks``) ran on
+the first build while they were written, and run on the second build in
+the release run.
+
+CI of commit ``003327f`` from a fresh clone with an empty HOME (``.ci/run``)
+passed all 16 steps in 805 s, the speed grade's lock, design, bench,
+coverage and mutant checks of both levels, its slice through placement
+with the floorplan check and equivalence, and the early checks of both
+levels among them. The drop at column B's offsets ran beside it.
