@@ -113,13 +113,17 @@ Level       Path                                                       Flow     
 =========== ========================================================== ========= =========
 slice       ``u_coefficient.g_group[0].g_polarization[1].shadow[6]``   +29.4 ps  +39.5 ps
             to ``u_multiply.product_ii[17]`` of the same group
-top         ``u_lms.u_regressor.scaled[13]`` to ``u_lms.delta[1][17]`` +26.7 ps  +35.6 ps
+top, first  ``u_lms.u_regressor.scaled[13]`` to ``u_lms.delta[1][17]`` +26.7 ps  +35.6 ps
+top, second ``u_lms.error[22]`` to ``u_lms.delta[3][13]``                  +25.3 ps  +38.8 ps
 =========== ========================================================== ========= =========
 
-Both figures are of the first build. The top's figure in the flow was read
-on its final database with ``report_checks`` between the two registers. The sign-off command reads 9
-to 10 ps more slack than the flow on both levels, as it did on the metal ECO's slice, where the flow's extraction
-held 11% more wire capacitance (``runs/release_1_3.rst``, section 3.1).
+The slice has one layout. The top's first row is of its first build and
+the second row of its second build (section 7). The first top's figure
+in the flow was read on its final database with ``report_checks`` between
+the two registers, the second's is the worst of its LMS class (``make
+path-classes``). The sign-off command reads 9 to 14 ps more slack than the
+flow on both levels, as it did on the metal ECO's slice, where the flow's
+extraction held 11% more wire capacitance (``runs/release_1_3.rst``, section 3.1).
 
 6 Sign-off runs
 ===============
@@ -258,7 +262,8 @@ power against the bounds        18.961 and 107.753 mW at TT
 The banned-cell check passed on the first build's netlists. The scan,
 four-state and floorplan checks of the grade (``make fast-checks``) ran on
 the first build while they were written, and run on the second build in
-the release run.
+the release run. The sign-off runs' mutant checks passed with the same
+three survivors as release 1.3 (91 and 98 in the slice, 101 in the top).
 
 CI of commit ``003327f`` from a fresh clone with an empty HOME (``.ci/run``)
 passed all 16 steps in 805 s, the speed grade's lock, design, bench,
