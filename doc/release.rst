@@ -6,10 +6,77 @@
 NLE releases
 =====================
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Contents
+------------
+
+Release 1.4 is commit ``70821d2``. It adds a 1.1 GHz speed grade of
+revision 2 as the levels ``nle_slice_fast`` and ``nle_fast``
+(specification, section 14), and keeps the six configurations of release
+1.3, which rebuild to equal DEFs and netlists on the same scripts.
+
+* ``make LEVEL=... GRADE=fast`` builds a level of the speed grade in
+  ``build/LEVEL_fast`` from revision 2's patched copies, on the updated kit
+  from synthesis on, with the constraint sets ``constraints/*_fast*``, the
+  grade's settings in ``flow/fast`` and the slice core of release 1.3.
+  The RTL is revision 2's unchanged, so ``rtl/fast`` holds no file.
+* The top's tree takes a BUFx4 (LVT) delay buffer and its hold repair a
+  margin of 15 ps in the speed grade, which the flat timing called for
+  (``runs/speed_grade.rst``, section 7).
+* ``make path-classes`` gives the worst setup path of each class of
+  endpoints at a stage, and ``tests/fast.mk`` holds the grade's own
+  checks: targets and cost bounds, banned cells, flat timing, hand-off,
+  links, the drop at column B's offsets, floorplan, scan and four-state
+  runs.
+* CI adds the grade's benches, coverage and mutants of both levels, its
+  slice through placement with the floorplan check and equivalence, and
+  the early checks of both levels.
+
+1.2 Build and judgement
+-----------------------
+
+The release was judged by one run from a fresh clone of ``70821d2`` with
+an empty build folder, ``make signoff SIGNOFF_FLAGS=--release``, from
+07:26:03 UTC on 2026-12-25. All eight sign-off runs gave SIGNOFF PASS
+with the release bars, their ``lock`` and ``record`` checks included:
+``nle_slice``, ``nle``, ``nle_slice_eco``, ``nle_eco``,
+``nle_slice_meco``, ``nle_meco``, ``nle_slice_fast`` and ``nle_fast``. The
+six configurations of the 1.025 GHz grade gave release 1.3's figures, and
+the speed grade those of its working build, figure for figure. The own
+checks stopped when the disk filled, and were run again in the same clone
+and build folder without the sign-off runs (``make -o signoff-levels
+signoff-checks``, 09:32:35 to 10:21:09 UTC), where every own check of both
+grades passed. The verdicts and figures are in ``runs/release_1_4.rst``,
+and the README's tables give them against every target.
+
+The pictures below were drawn by ``make release-pictures`` from the same
+run's databases: the speed grade's routed slice and top, with the spare
+clusters in magenta.
+
+.. image:: images/nle_slice_fast.png
+   :alt: routed slice of the 1.1 GHz speed grade
+
+.. image:: images/nle_fast.png
+   :alt: routed top of the 1.1 GHz speed grade, an L outline with three
+         slices along the north edge and one in the short arm
+
+1.3 Open items
+--------------
+
+``signoff/pending`` holds the two rows of release 1.3's grade,
+``eco_repair_share`` and ``top_lms_skew``, each a listed miss after three
+attempts. The speed grade adds no row. Its thin margins are the flat hold
+at FF (+2.8 ps) and the top's hold (+3.7 ps), and the LMS engine's paths
+pay 24.1 ps of launch-late skew at 909.1 ps because the copy of its clock
+gate stays out.
+
+
+2 Release 1.3
+=============
+
+2.1 Contents
 ------------
 
 Release 1.3 is commit ``de0049e``. It rebuilds the base of both levels
@@ -43,7 +110,7 @@ metal-only ECO on the routed, kit-updated slice and top.
 * ``make signoff`` judges all six configurations and runs the drop at
   column B's offsets on the three tops as an own check.
 
-1.2 Build and judgement
+2.2 Build and judgement
 -----------------------
 
 The release was judged by one run from a fresh clone of ``de0049e`` with
@@ -65,7 +132,7 @@ whole ``--record`` runs of each configuration on a working build of the
 same layout inputs (``runs/release_1_3_base.rst``, sections 5 and 7), and
 the release run gave the same figures.
 
-1.3 Metal ECO
+2.3 Metal ECO
 -------------
 
 The metal ECO of the slice used 32 spare cells of the output clusters,
@@ -96,7 +163,7 @@ that it put on another master in yellow.
    :alt: routed slice after the ECO, added cells marked green and changed
          cells yellow
 
-1.4 Open items
+2.4 Open items
 --------------
 
 ``signoff/pending`` holds two rows of the project's own, which the
@@ -121,10 +188,10 @@ products in the slice, the LMS engine's ``delta`` in the top), as it
 allows for that check; ``equiv`` proves every register.
 
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.2 is commit ``9e93036``. It reworks the kit-update ECO of
@@ -158,7 +225,7 @@ branch of its tree. The RTL is that of release 1.1, frozen at commit
   ``make hold-groups`` give the figures of the ECO's cost and of the top's
   hold buffers.
 
-2.2 Build and judgement
+3.2 Build and judgement
 -----------------------
 
 The release was judged by one run from a fresh clone of ``9e93036`` with
@@ -169,7 +236,7 @@ every own check passed: floorplan and stage checks, scan shift, four-state,
 power-up, assertion and bench-case runs, the flat timing of the top before
 and after the ECO with the clock balance, the hand-off views and the link
 check. The verdicts and figures are in ``runs/release_1_2.rst``, and
-section 2.3 gives them against the targets.
+section 3.3 gives them against the targets.
 
 The rows of ``runs/signoff.csv`` that the release run compared are
 release 1.1's for the slice and the top, and for the ECOs those of whole
@@ -182,7 +249,7 @@ run of ``de1099c``, before that change, passed as well, and a first one of
 ``e16bfae`` stopped at the slice ECO's ``record`` check
 (``runs/release_1_2.rst``).
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The table below gives the cells, area, power and SLVT share of each level
@@ -268,7 +335,7 @@ the mean clock arrival, with OCV, and equal the budget less the slack of
 ``output_hold``. The drop at column B's offsets gives the worst offset of
 each top (``runs/top_column_b_drop.rst``, section 9).
 
-2.4 Open items
+3.4 Open items
 --------------
 
 ``signoff/pending`` holds two rows of the project's own, which the
@@ -295,10 +362,10 @@ working build of the same layout inputs (``runs/top_column_b_drop.rst``,
 section 9). The open items of release 1.1 below still apply. Its top ECO's
 SLVT share of 6.7% is 0.8% in this release.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.1 is commit ``82335cd``. It changes the top for the overlap
@@ -327,7 +394,7 @@ overlap output registers.
          in the arm down to the snapshot memories, and the M7 overlap wires
          across S0
 
-3.2 Build and judgement
+4.2 Build and judgement
 -----------------------
 
 The release was judged by one run from a fresh clone with an empty build
@@ -345,7 +412,7 @@ of the overlap outputs at FF before the ECO, setup of the south ones at SS
 after it); its record is ``runs/release_1_1_1e2c369.rst``. Release 1.1 is
 the later commit.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The sign-off pending list is empty.
@@ -360,10 +427,10 @@ The sign-off pending list is empty.
 * The items of release 1.0 below still apply, except the first, which
   this release closes.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.0 is commit ``e542bb1`` of this repository. It holds the
@@ -376,7 +443,7 @@ LEF, Liberty, netlists, SPEF, mode constraints and pin tables of every level
 before and after the ECO are not kept in the repository. ``make handoff``
 builds them into ``build/handoff`` from the release's files alone.
 
-4.2 Build and judgement
+5.2 Build and judgement
 -----------------------
 
 The release was judged by one run from a fresh clone with an empty build
@@ -390,7 +457,7 @@ the clock balance before and after the ECO). All four runs gave SIGNOFF
 PASS and every own check passed, in 62.5 minutes. The verdicts and figures
 are in ``runs/release_1_0.rst``.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The sign-off pending list is empty. The items below are not failures of a

@@ -160,6 +160,14 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 144   nle_slice   fast PASS         +39.5      0      +11.6      0          0      3,978 um2   ``speed_grade``
 145   nle         fast PASS         +35.6      0      +1.0       0          0      2,974 um2   ``speed_grade``
 146   nle         fast PASS         +38.8      0      +3.7       0          0      3,090 um2   ``speed_grade``
+147   nle_slice   release PASS      +44.6      0      +11.6      0          0      3,618 um2   ``release_1_4``
+148   nle         release PASS      +46.6      0      +7.2       0          0      2,809 um2   ``release_1_4``
+149   nle_slice   ECO release PASS  +18.0      0      +11.8      0          0      4,179 um2   ``release_1_4``
+150   nle         ECO release PASS  +24.9      0      +6.6       0          0      3,048 um2   ``release_1_4``
+151   nle_slice   meco release PASS +16.4      0      +11.8      0          0      4,179 um2   ``release_1_4``
+152   nle         meco release PASS +24.9      0      +6.6       0          0      3,048 um2   ``release_1_4``
+153   nle_slice   fast release PASS +39.5      0      +11.6      0          0      3,978 um2   ``release_1_4``
+154   nle         fast release PASS +38.8      0      +3.7       0          0      3,090 um2   ``release_1_4``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -249,3 +257,7 @@ from the flow's own reports and signed off by whole runs with
 and a hold margin of 15 ps, after run 145's flat timing failed; the
 slice's figures of run 144 were given again by a later run on the same
 layout.
+
+Runs 147 to 154 are the release run of release 1.4 (commit ``70821d2``)
+from a fresh clone, whose own checks were run a second time in the same
+clone after the disk filled (``runs/release_1_4.rst``).
