@@ -408,8 +408,8 @@ signoff-checks: signoff-levels
 	@failed=""; \
 	( $(MAKE) --no-print-directory column-b-drop > $(BUILD_ROOT)/column_b.log 2>&1; echo $$? > $(BUILD_ROOT)/column_b.status ) & \
 	column_b=$$!; \
-	$(MAKE) --no-print-directory LEVEL=nle_slice check-floorplan checks CHECK_STAGE=final || failed="$$failed slice-checks"; \
-	$(MAKE) --no-print-directory LEVEL=nle check-floorplan checks CHECK_STAGE=final || failed="$$failed top-checks"; \
+	$(MAKE) --no-print-directory -k LEVEL=nle_slice check-floorplan checks CHECK_STAGE=final || failed="$$failed slice-checks"; \
+	$(MAKE) --no-print-directory -k LEVEL=nle check-floorplan checks CHECK_STAGE=final || failed="$$failed top-checks"; \
 	$(MAKE) --no-print-directory LEVEL=nle check-targets-eco || failed="$$failed check-targets-eco"; \
 	$(MAKE) --no-print-directory LEVEL=nle check-targets-meco || failed="$$failed check-targets-meco"; \
 	$(MAKE) --no-print-directory LEVEL=nle check-flat-timing || failed="$$failed check-flat-timing"; \

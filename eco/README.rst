@@ -244,8 +244,9 @@ the working build of commit ``7a3d174`` (SIGNOFF PASS).
 A metal change (``make meco LEVEL=nle_slice``, then ``LEVEL=nle``) edits the
 routed database of the kit ECO onto cells that are already placed and routes
 the edit on M2 to M4, with M1 for pin access. Every cell keeps its master
-and place, and no wire or via from M5 up changes. Revision 2 is the first
-such change.
+and place, and no via from V4 up and no wire from M5 up changes, so the
+change needs masks of M4 and below alone. Revision 2 is the first such
+change.
 
 7.1 Finding spares
 ------------------

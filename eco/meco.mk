@@ -7,7 +7,7 @@ MECO_FOLDER  := $(MECO_RESULTS)/patch
 REVISION_2   := $(BUILD_ROOT)/revision_2
 
 # The metal change starts from the kit ECO's routed level. Its wires run on
-# M2 to M4 (M1 for pin access), so the masks of M5 and above stay.
+# M2 to M4 (M1 for pin access), so the masks of V4 and above stay.
 MECO_START_nle_slice ?= $(BUILD_ROOT)/nle_slice_eco/final/nle_slice.odb
 MECO_START_nle       ?= $(BUILD_ROOT)/nle_eco/final/nle.odb
 MECO_START           := $(MECO_START_$(LEVEL))

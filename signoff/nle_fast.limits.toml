@@ -6,7 +6,7 @@
 
 kind = "block"
 kit  = "asap7"
-cells = 30000                     # twice the 15,000-cell estimate of the top's own logic
+cells = 15000                     # the 15,000-cell estimate of the top's own logic
 
 [limits]
 ir_drop_pct = 1.5                 # the top's share of 2% per rail; nle_slice_fast holds 0.5

@@ -24,13 +24,13 @@ gds   = "build/nle_meco/final/nle.gds"
 # ----------------------------------------------------------------------------
 
 # Revision 2 goes in by metal on the routed top of the kit-update ECO.
-# Every cell keeps its master and place, and no wire or via from M5 up may
-# change.
+# Every cell keeps its master and place, and no via from V4 up and no wire
+# from M5 up may change.
 [frozen]
 start  = "build/nle_eco/final/nle.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "revision 2 is a metal-only change of the kit-updated top, made with spare and revision tie cells that are already placed, on M1 to M4 and their vias alone"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "revision 2 is a metal-only change of the kit-updated top, made with spare and revision tie cells that are already placed, on M1 to M4 and the vias V1 to V3 alone"
 
 # ----------------------------------------------------------------------------
 # Corners of the updated kit

@@ -3,7 +3,7 @@
 
 kind = "block"
 kit  = "asap7"
-cells = 52000                     # twice the 26,000-cell estimate of one slice
+cells = 26000                     # the 26,000-cell estimate of one slice
 
 [limits]
 ir_drop_pct = 0.5                 # the slice's share of 2% per rail; nle holds 1.5

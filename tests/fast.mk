@@ -20,16 +20,14 @@ FAST_PERIOD_PS := 909.1
 # Targets
 # ----------------------------------------------------------------------------
 
-# Planned sizes (specification, section 14.2): the grade's first synthesis
-# on the updated kit (27,554 cells a slice, 14,534 of the top's own) with
-# the cells that release 1.3's layout added class by class and the spare
-# cells (1,662 and 440 a slice, 6,519 and 366 in the top), rounded. Each
-# level must lie within 20% of its plan, and the cells in all within 10%.
-# The synthesized area holds the level's memories, so it is shown beside
-# the layout's and not judged.
-FAST_PLAN_SLICE_CELLS ?= 29660
+# Sizes (specification, section 14.2): the estimates of the 1.025 GHz
+# grade, 26,000 cells a slice and 15,000 of the top's own. Each level must
+# lie within 20% of its estimate, and the cells in all within 10%. The
+# synthesized area holds the level's memories, so it is shown beside the
+# layout's and not judged.
+FAST_PLAN_SLICE_CELLS ?= 26000
 FAST_PLAN_SLICE_AREA  ?= 3876.4
-FAST_PLAN_TOP_CELLS   ?= 21420
+FAST_PLAN_TOP_CELLS   ?= 15000
 FAST_PLAN_TOP_AREA    ?= 5236.1
 
 # Bounds on the grade's cost: each level's own placed cells, spares and tie

@@ -20,13 +20,12 @@ set build $::env(BUILD_ROOT)
 set slvt_limit          0.25
 set slice_utilization   0.46
 set utilization_margin  0.005
-set slice_estimate      28440
-set top_estimate        20966
-set total_estimate      134726
+set slice_estimate      26000
+set top_estimate        15000
+set total_estimate      119000
 
-# The planned sizes of the specification come from the layout's cell
-# classes, so each level may differ from its own by a fifth and the total by
-# a tenth.
+# Estimated sizes of the specification. Each level may differ from its own
+# by a fifth and the total by a tenth.
 set level_margin        0.20
 set total_margin        0.10
 
