@@ -175,7 +175,8 @@ Steps 1 to 7 are written with both streams idle.
 ==== ============== ============= ====================================================
 Step Address        Register      Value
 ==== ============== ============= ====================================================
-1    0x00           ``ID``        read, expecting 0x4E4C4501
+1    0x00           ``ID``        read, expecting 0x4E4C4502 (0x4E4C4501 in
+                                  revision 1)
 2    0x02           ``DELAY``     first-pass decoder latency ``L`` (0 to 240)
 3    0x01           ``CTRL``      alignment of the block's place (section 3),
                                   correction and LMS off

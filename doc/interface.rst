@@ -117,6 +117,10 @@ stream keeps ``cfg_rsp_valid`` and ``cfg_rsp_data`` stable until
 Every register is in the core domain, so each access crosses between the
 clocks. A read returns the value at one ``clk`` edge during the access. A
 write has taken effect in the core by the time its response word is sent.
+The response word is valid within 6 ``cfg_clk`` cycles after the last word
+of its packet, unless a core reset holds the access. A ``COEF`` write's
+response can take up to 256 ``clk`` cycles longer, while the LMS engine
+writes the store.
 
 4 Registers
 ===========
@@ -131,8 +135,11 @@ Address Name          Bits   Access    Reset      Function
 \                     7:0    RO        revision   revision of the function, tied
 0x01    ``CTRL``      0      RW        0          ``CORR_EN``, apply the correction
 \                     1      RW        0          ``LMS_EN``, capture snapshots and adapt
-\                     3:2    RW        1          ``ALIGN_S``, south neighbor alignment
-\                     5:4    RW        1          ``ALIGN_N``, north neighbor alignment
+\                     3:2    RW        1          ``ALIGN_S``, south neighbor alignment.
+                                                  A written 3 is kept, reads back as
+                                                  3 and acts as 2.
+\                     5:4    RW        1          ``ALIGN_N``, north neighbor alignment,
+                                                  3 as for ``ALIGN_S``.
 0x02    ``DELAY``     7:0    RW        0          decoder latency ``L`` in cycles.
                                                   A written value above 240 is
                                                   stored as 240.
@@ -170,7 +177,8 @@ configuration reset and keep them through a core reset. ``STATUS``,
 
 A sticky bit is set by the event named in the specification and cleared by a
 write of 1 to it. When an event and a clearing write fall in the same cycle,
-the bit stays set.
+the bit stays set. For the soft symbols transferred at ``clk`` edge *n*, a
+sticky bit is set, and ``SNAPSHOTS`` counts the snapshot, by edge *n* + 14.
 
 5 Requests that meet
 ====================
@@ -199,8 +207,11 @@ request during a core reset       ``cfg_req_ready`` is low once the reset is see
                                   whose response came earlier is cleared by the
                                   reset.
 request during a configuration    The packet and its response are dropped. An access
-reset                             that had crossed to the core may or may not take
-                                  effect.
+reset                             that had crossed to the core, or whose last word
+                                  was taken at the first or second ``cfg_clk`` edge
+                                  after ``cfg_rst_n`` falls, may or may not take
+                                  effect. If it takes effect, it does so before any
+                                  access made after the reset.
 sample and soft-symbol valids     ``eq_out_valid`` is their AND, and
 differ                            ``STATUS.VALID_MISMATCH`` is set.
 neighbor valid low                The neighbor's symbols enter as zero, the window

@@ -97,7 +97,8 @@ Reset          Effect
                synchronizer of the ``clk`` domain, the configuration
                registers (to their reset values). A partly received packet
                and an unsent response are dropped. A register access that
-               had already crossed to the core may or may not take effect.
+               had already crossed to the core may or may not take effect
+               (NLE interface, section 5).
                The core pipelines and the coefficients are not affected.
 ============== ================================================================
 
@@ -281,9 +282,10 @@ data never reaches a valid output or a snapshot.
 A change of ``DELAY`` takes effect at once. The outputs of the next 256
 cycles may pair samples with the wrong soft symbols, so ``DELAY`` is written
 while the streams are idle, from before the request until 256 cycles after
-the response. A change of ``CTRL.CORR_EN`` or ``ERRSCALE`` during traffic
-reaches every position within 16 cycles after the response, and outputs in
-between may mix the old and the new setting.
+the response. After a write that changes ``CTRL.CORR_EN`` or ``ERRSCALE``
+during traffic, outputs whose soft symbols are transferred 16 or more
+``clk`` cycles after the response use the new setting, in the sample and in
+the error. Before that each position switches once, at a cycle of its own.
 
 5.3 Neighbor windows and the stream wrap
 ----------------------------------------
@@ -370,7 +372,7 @@ holes and every window is paired with its own error.
 
 When ``fill`` reaches 64 the buffer is full. It is handed to the LMS engine,
 the other buffer becomes the filling buffer, and ``fill`` restarts at zero.
-The engine needs 256 cycles and its pipeline latency for a buffer, and
+The engine needs 256 cycles and 8 cycles of latency for a buffer, and
 filling takes at least 704 cycles, so the engine has always finished the
 other buffer by then. An assertion in the RTL checks this.
 
@@ -398,7 +400,9 @@ updates the coefficient of each polarization P:
 
 Here :math:`\Delta` has 18-bit I and Q (I = e_I R'_I + e_Q R'_Q,
 Q = e_Q R'_I - e_I R'_Q), *s* is ``LMS.STEP`` (0 to 31), and the sum is
-saturated in I and Q apart. ``rne`` rounds to the nearest integer, ties to
+saturated in I and Q apart. A change of ``STEP`` during an engine run
+applies from one update on, and the earlier updates of the buffer use the
+old step. ``rne`` rounds to the nearest integer, ties to
 even, as the IEEE 754 default rounding does (Floating-point arithmetic,
 section Rounding modes). For *s* > 0, with q = floor(Δ / 2^s) and
 r = Δ - q 2^s, the result is q + 1 when r > 2^(s-1), q when r < 2^(s-1),
@@ -410,9 +414,16 @@ Each update is a read-modify-write of the store in one cycle, and the new
 value goes out on the coefficient write bus in the same cycle. Updates within
 one buffer therefore build on each other in the order given above.
 
+A full buffer is handed to the engine at the ``clk`` edge *h* at which its
+64th snapshot is accepted, which is the edge at which that snapshot's
+corrected samples leave ``eq_out``. The update of snapshot *a* and group *g*
+is written to the store at edge *h* + 9 + 4\ *a* + *g*.
+``STATUS.LMS_BUSY`` is set from edge *h* + 1 until edge *h* + 264, which
+writes the last update.
+
 Note that with the correction applied, the errors depend on the coefficients
 in use when the samples passed, so bit-exact prediction of an adapting run
-needs the update timing. With ``CTRL.CORR_EN`` clear, the errors depend only
+needs this update timing. With ``CTRL.CORR_EN`` clear, the errors depend only
 on the inputs, and the coefficients after each buffer follow from the rules
 above alone.
 
