@@ -589,15 +589,14 @@ speed grade's plan, each with the fix that the plan then took.
        ``DELAY`` 0, 97 and 240.
    * - G3
      - Cost bounds scaled from the kit-ECO'd slice (36,100 cells) break the
-       specification's own size check, which holds the final size within
-       20% of 28,440 cells a slice and within 10% of 134,726 in all
-       (section 9.4). A slice at that bound fails it, and four slices and
-       a top at the bounds come to 13% over.
+       specification's size check (section 9.4), which holds the final size
+       within 20% of the estimate of 26,000 cells a slice and within 10% of
+       119,000 in all. A slice at that bound is 39% over.
      - high
-     - The speed grade's planned size is set from its first synthesis on
-       the updated kit, with the reason written beside it. The bounds are
-       34,100 cells and 4,400 um2 of cell area for a slice, and 25,150
-       cells for the top's own.
+     - The bounds are 34,100 cells and 4,400 um2 of cell area for a slice,
+       and 25,150 cells for the top's own. The size check holds the grade
+       to the estimates, and its misses on the top's own cells and the
+       total are listed in ``signoff/pending``.
      - ``check-targets`` of the speed grade, which must be seen to fail on
        a count over its bound.
    * - G4

@@ -541,11 +541,14 @@ scan enable tree                0            188
 
 Scan flops replace their plain flops one for one. At the top the slew and
 load repair buffers the long nets into the slices and memories, and the port
-buffers stand at its 636 pins. The planned size was therefore 28,000 cells
+buffers stand at its 636 pins. The planned size is therefore 28,000 cells
 for a slice, 20,600 of the top's own and 132,600 in all. The spare cells of
 section 9.6 add 440 cells to a slice and 366 to the top, so the planned size
-is 28,440, 20,966 and 134,726 cells, and the size checks hold the final
-stage to these figures, each level within 20% and the total within 10%.
+is 28,440, 20,966 and 134,726 cells. The size checks hold the final stage
+to the estimates, each level within 20% and the total within 10%. A slice
+meets its estimate, while the top's own cells and the total exceed theirs
+by the cells that the layout adds at the top, and stand as misses in
+``signoff/pending``.
 
 9.5 Chip arrangement and overlap links
 --------------------------------------
@@ -969,10 +972,11 @@ layout adds by class (section 9.4) do not depend on the kit's banned cells,
 so the classes of release 1.3's base are added as they stand: 1,662 in a
 slice and 6,519 in the top, with the 440 and 366 spare cells. The planned
 size is therefore 29,660 cells a slice, 21,420 of the top's own and
-140,060 in all, and the size checks of section 9.4 hold the final stage to
-them. The cost is bounded against release 1.3's kit-ECO'd figures, which
-are those of a design on the same kit at 975.6 ps. The table below gives
-the bounds.
+140,060 in all. The size checks hold the grade to the estimates of
+section 9.4, as they do the 1.025 GHz grade, and its top's own cells and
+total stand as misses in ``signoff/pending`` as well. The cost is bounded
+against release 1.3's kit-ECO'd figures, which are those of a design on
+the same kit at 975.6 ps. The table below gives the bounds.
 
 =============================== ============ ============
 Bound                           Slice        Top

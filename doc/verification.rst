@@ -241,9 +241,9 @@ Target                       Check
                              RTL. The runs of the design must pass, and each
                              patched run must fail with the message of the
                              assertion that its header names.
-``check-targets``            SLVT share of cells, cells per level against the
-                             planned sizes of the specification and the slice's
-                             starting utilization.
+``check-targets``            SLVT share of cells, cells per level and in all
+                             against the estimates of the specification and the
+                             slice's starting utilization.
 ``check-flat-timing``        Times the top with the four slices flat, in both
                              modes at SS, TT and FF, beside the same run with the
                              slices' timing views. Setup and hold must not be
