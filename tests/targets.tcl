@@ -285,6 +285,27 @@ proc spoil_count {fraction} {
     }
 }
 
+# Cells taken out until fewer than count_limit remain
+proc spoil_remove {count_limit} {
+    set cells [level_cells]
+    set excess [expr {[llength $cells] - int(ceil($count_limit)) + 1}]
+    foreach inst [lrange $cells 0 [expr {$excess - 1}]] {
+        odb::dbInst_destroy $inst
+    }
+}
+
+# A size check's spoil moves the count past its margin on the side of the
+# estimate where the level stands, because a level already past the
+# estimate comes back inside the margin when a fixed share is taken out.
+# Others are the cells that the check adds to the level's own.
+proc spoil_beyond {estimate margin {others 0}} {
+    if {[llength [level_cells]] + $others >= $estimate} {
+        spoil_add [expr {$estimate * (1.0 + $margin) - $others}] 0
+    } else {
+        spoil_remove [expr {$estimate * (1.0 - $margin) - $others}]
+    }
+}
+
 # Unplaced buffers added to the level, as a repair run wild would add them,
 # until it holds more cells than count_limit or more cell area than
 # area_limit
@@ -329,12 +350,14 @@ if {$eco_mode} {
     }
     open_def $slice_layout
     expect_failure "slice cells" {
-        spoil_count [expr {2 * $level_margin}]
+        if {$grade_target(PLAN_SLICE_CELLS) ne ""} {
+            spoil_beyond $grade_target(PLAN_SLICE_CELLS) $level_margin
+        }
         check_plan "nle_slice cells" [llength [level_cells]] $grade_target(PLAN_SLICE_CELLS) $level_margin FAST_PLAN_SLICE_CELLS
     }
 } else {
     expect_failure "slice cells" {
-        spoil_count [expr {2 * $level_margin}]
+        spoil_beyond $slice_estimate $level_margin
         check_estimate "nle_slice cells" [llength [level_cells]] $slice_estimate $level_margin
     }
 }
@@ -357,19 +380,27 @@ if {$level eq "nle"} {
         }
         open_def $top_layout
         expect_failure "top cells" {
-            spoil_count [expr {2 * $level_margin}]
+            if {$grade_target(PLAN_TOP_CELLS) ne ""} {
+                spoil_beyond $grade_target(PLAN_TOP_CELLS) $level_margin
+            }
             check_plan "nle own cells" [llength [level_cells]] $grade_target(PLAN_TOP_CELLS) $level_margin FAST_PLAN_TOP_CELLS
         }
+        open_def $top_layout
         expect_failure "cells in all" {
-            check_plan "cells in all" [expr {$top_cells + ($slices - 1) * $slice_cells}] $total_plan $total_margin FAST_PLAN_TOP_CELLS
+            if {$total_plan ne ""} {
+                spoil_beyond $total_plan $total_margin [expr {$slices * $slice_cells}]
+            }
+            check_plan "cells in all" [expr {[llength [level_cells]] + $slices * $slice_cells}] $total_plan $total_margin FAST_PLAN_TOP_CELLS
         }
     } else {
         expect_failure "top cells" {
-            spoil_count [expr {2 * $level_margin}]
+            spoil_beyond $top_estimate $level_margin
             check_estimate "nle own cells" [llength [level_cells]] $top_estimate $level_margin
         }
+        open_def $top_layout
         expect_failure "cells in all" {
-            check_estimate "cells in all" [expr {$top_cells + ($slices - 1) * $slice_cells}] \
+            spoil_beyond $total_estimate $total_margin [expr {$slices * $slice_cells}]
+            check_estimate "cells in all" [expr {[llength [level_cells]] + $slices * $slice_cells}] \
                 $total_estimate $total_margin
         }
     }
