@@ -168,6 +168,14 @@ Run   Level       Stage reached     WNS (ps)   TNS    Hold (ps)  Overflow   DRC 
 152   nle         meco release PASS +24.9      0      +6.6       0          0      3,048 um2   ``release_1_4``
 153   nle_slice   fast release PASS +39.5      0      +11.6      0          0      3,978 um2   ``release_1_4``
 154   nle         fast release PASS +38.8      0      +3.7       0          0      3,090 um2   ``release_1_4``
+155   nle_slice   release PASS      +44.6      0      +11.6      0          0      3,618 um2   ``size_estimates``
+156   nle         release PASS      +46.6      0      +7.2       0          0      2,809 um2   ``size_estimates``
+157   nle_slice   ECO release PASS  +18.0      0      +11.8      0          0      4,179 um2   ``size_estimates``
+158   nle         ECO release PASS  +24.9      0      +6.6       0          0      3,048 um2   ``size_estimates``
+159   nle_slice   meco release PASS +16.4      0      +11.8      0          0      4,179 um2   ``size_estimates``
+160   nle         meco release PASS +24.9      0      +6.6       0          0      3,048 um2   ``size_estimates``
+161   nle_slice   fast release PASS +39.5      0      +11.6      0          0      3,978 um2   ``size_estimates``
+162   nle         fast release PASS +38.8      0      +3.7       0          0      3,090 um2   ``size_estimates``
 ===== =========== ================= ========== ====== ========== ========== ====== =========== ===================
 
 Run 1 is the 16-term slice before the term table was reordered. Run 9
@@ -261,3 +269,7 @@ layout.
 Runs 147 to 154 are the release run of release 1.4 (commit ``70821d2``)
 from a fresh clone, whose own checks were run a second time in the same
 clone after the disk filled (``runs/release_1_4.rst``).
+
+Runs 155 to 162 are the run of commit ``4a17b85`` from a fresh clone,
+with the size checks at the specification's estimates, the locked limits
+and V4 frozen in the metal ECO (``runs/size_estimates.rst``).
