@@ -130,4 +130,6 @@ meet them, and none of the other own checks changed its result.
 
 CI of commit ``45b7da3``, which holds the same checks and scripts, passed
 all 16 steps in 1,175 s from a fresh clone with an empty HOME, while the
-sign-off run above was in progress on the same machine.
+sign-off run above was in progress on the same machine. CI of commit
+``cfffef6``, with the corrected self-test, passed all 16 steps in 1,037 s
+in the same way, with the machine otherwise idle.
