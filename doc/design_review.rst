@@ -489,7 +489,7 @@ the plan with the figures of release 1.2.
        lists each patch cell and net.
    * - M2
      - Rerouting the patch on the routed database moves neighbours and
-       clock trunks, so a hold on M5 and above (or on any other wire)
+       clock trunks, so a hold on V4 and above (or on any other wire)
        fails ``frozen``, and lowering the top layer on a routed database
        stops at the old guides.
      - high
@@ -497,8 +497,8 @@ the plan with the figures of release 1.2.
        read from the DEF with every other net held as special wiring, and
        their wires are spliced into the patched DEF.
      - ``frozen`` of both metal-ECO configurations with ``base_layers``
-       and every layer from M5 up. The stage counts the rerouted nets and
-       the layers whose shapes changed.
+       and V4 and every layer above it. The stage counts the rerouted
+       nets and the layers whose shapes changed.
    * - M3
      - A bench patch that only adds cases fails on revision 2, because the
        bench expects ``ID`` to read 0x4E4C4501, the model clamps the output

@@ -119,8 +119,9 @@ clocks. A read returns the value at one ``clk`` edge during the access. A
 write has taken effect in the core by the time its response word is sent.
 The response word is valid within 6 ``cfg_clk`` cycles after the last word
 of its packet, unless a core reset holds the access. A ``COEF`` write's
-response can take up to 256 ``clk`` cycles longer, while the LMS engine
-writes the store.
+response, and that of the first access after a configuration reset that
+dropped a ``COEF`` write, can take up to 256 ``clk`` cycles longer, while the
+LMS engine writes the store.
 
 4 Registers
 ===========
